@@ -57,8 +57,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(MPR_ROOT)/flow/pre_global_route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper
+if {$electrical > 0} {
+  repair_design_helper
+}
+
+# Small margins, so that only the last violations change
+repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked while the new and resized ones are legalised.

@@ -67,6 +67,13 @@ set ::clock_tree_built 1
 source $::env(MPR_ROOT)/constraints/mpr.sdc
 estimate_parasitics -placement
 
+# PORT REGISTER CLOCKS
+# A second round sees the leaves with the registers that the first added.
+source $::env(MPR_ROOT)/flow/port_clocks.tcl
+estimate_parasitics -placement
+source $::env(MPR_ROOT)/flow/port_clocks.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
