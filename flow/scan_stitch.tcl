@@ -266,14 +266,23 @@ dict for {index chain} $chains {
     incr position
   }
 
-  # scan_out was tied low in the RTL: drop the tie and take the last QN
+  # scan_out was tied low in the RTL: drop the tie and take the last QN.
+  # That QN also feeds logic, so the port gets a buffer of its own.
   set tied_net [$scan_out getNet]
   $scan_out disconnect
   if { $tied_net != "NULL" } {
     scan_remove_dead_drivers $tied_net
   }
-  $scan_out connect $previous_net
+  set last [$block findInst [lindex [dict get $chain flops] end]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_driver_$index"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
 }
+global_connect
 
 # CHAIN DESCRIPTION
 # Every SDFH has only QN, so a bit is inverted once per flip-flop between
