@@ -24,7 +24,7 @@ First review
      - Synthesis merges equal registers, so one accumulator clear drives 58 selects and one reset-tree flop every synchronous reset; fanout repair cannot help, since the limit counts through buffers.
      - high
      - Every register with more than 31 functional loads is cloned in the RTL with indexed names and a keep attribute, and synthesis keeps the clones.
-     - ``scripts/check_fanout.py`` on the synthesized and stitched netlists in CI, seen to fail on a netlist with a merged clone
+     - ``scripts/check_fanout.py`` on the synthesized and stitched netlists in CI, seen to fail on a netlist with a merged clone, and on the final netlist of run r04 at sign-off
    * - R2
      - A record with restart set zeroes the ray state in every frame of its epoch, so the ray renders a constant phase.
      - high
@@ -69,7 +69,7 @@ First review
      - West pins on M4 are blocked or shorted by the parameter macros' M4 obstruction and supply stripes.
      - medium
      - West pins are on M6, set per edge by the pin script.
-     - ``scripts/check_floorplan.py`` in CI; routing and DRC at sign-off, not yet run
+     - ``scripts/check_floorplan.py`` in CI; sign-off ``routing``, ``drc`` and ``lvs`` pass on run r04
    * - R11
      - One enable for the scale, saturate and port ranks moves frame n's word to frame n + 2.
      - medium
@@ -112,4 +112,4 @@ Second review
      - Cloning to exactly 32 loads leaves 33 once the scan input of the next flop is stitched.
      - medium
      - Clones are made for 31 functional loads, and the fanout check also runs on the stitched netlist.
-     - ``scripts/check_fanout.py`` on the stitched placed netlist in CI (31 loads at most); the final netlist is not routed yet
+     - ``scripts/check_fanout.py`` on the stitched placed netlist in CI (31 loads at most) and on the final netlist of run r04

@@ -15,7 +15,7 @@ Placement and pins
   upconverter. Lane e's 32 bits lie at lane e's row, lane 0 at the north.
 - Clocks, resets, APB and scan are on the north edge on M5.
 - Signals use M1 to M7. M8 and M9 carry the block's supply pins (``VDD`` and
-  ``VSS``) as a mesh of 1.6 um straps at a 21.6 um pitch, to be joined from
+  ``VSS``) as a mesh of 1.6 um straps at a 10.8 um pitch, to be joined from
   the die's grid above or beside it.
 
 Clocks and resets
@@ -70,3 +70,31 @@ These are estimates, as are all timing figures that rest on the fakeram
 views, which exist only for the typical corner. The static IR-drop limit of
 3% per rail is the block's share: a die that adds its own drop above the
 block's supply pins must hold the sum within its own budget.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the routed block
+after the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mpr.gds``
+     - layout with fill
+   * - ``mpr.lef``
+     - abstract, pins on M4 to M6, supply pins on M8 and M9
+   * - ``mpr_slow.lib``, ``mpr_fast.lib``
+     - timing models at SS and FF, each written in a session with only its own corner loaded
+   * - ``mpr_slow.spef``, ``mpr_fast.spef``
+     - extracted parasitics
+   * - ``mpr.v``
+     - netlist without physical-only cells
+   * - ``mpr.sdc``
+     - the block's constraints after the clock tree
+
+The timing models are written from the constraints without
+``set_driving_cell``, because the model would otherwise count the port
+driver into every arc from that port. The die applies its own drivers.

@@ -373,5 +373,18 @@ Power, clock and threshold voltage
 
 - M1 and M2 rails, M5 and M6 straps, sparse M7 straps for via landings, and an M8 and M9 mesh that carries the block's supply pins. Macro grids join the macros' M4 supply pins from M5 and M6.
 - Static IR drop stays under 3% on each rail, at the workload's power with 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per fakeram7_128x64 (estimates).
-- One clock tree for ``clk`` from its north pin, routed with M5 wire RC. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 30 ps of the mean arrival, and the clock slew at TT is at most 60 ps. The tree's own budgets at SS are 450 ps of insertion delay and 100 ps of skew, which the clock-tree script checks.
+- One clock tree for ``clk`` from its north pin, routed with M5 wire RC. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps. The tree's own budgets at SS are 450 ps of insertion delay and 100 ps of skew, which the clock-tree script checks.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f1f4b09, the last commit that changed
+``rtl/``. The first full pass (run r04) took it through the clock tree,
+routing and the full sign-off run and called for no RTL change. The
+outline joined the targets at freeze: a die of 141.696 x 196.560 um and a
+core of 137.376 x 192.240 um (1.40 times as tall as wide), which
+``flow/floorplan.py`` derives from this RTL's synthesized netlist at 54%
+utilisation. From freeze on, CI runs coverage with the testbench, and any
+change of the RTL is made as an ECO on the frozen database, with the RTL
+change as a patch under ``eco/`` and a sign-off configuration of its own.

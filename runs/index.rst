@@ -49,6 +49,16 @@ those views are typical only.
      - 1,094 (router, stopped)
      -
      -
+   * - r04 first full pass
+     - 23ba3f9
+     - sign-off (ECO stage, GDS)
+     - +37.1 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 64,135
+     - 15,548
 
 Records
 -------
@@ -58,3 +68,7 @@ Records
    r01-trial-synthesis
    r02-trial-placement
    r03-first-route
+   r04-first-full-pass
+
+``runs/signoff.csv`` holds the figures that the last full sign-off run
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r04.

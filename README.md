@@ -7,48 +7,57 @@ satellite path each, direct or reflected, with its own delay, Doppler and
 attenuation) and emits one 256-bit word of I and Q samples. It is a flat
 ASAP7 hard macro at 1.0 GHz with nine SRAM macros.
 
-![Placed block](doc/images/mpr_placed.png)
+![Routed block](doc/images/mpr_routed.png)
 
-The picture shows run r02 after placement: the parameter, state and code
-macros in three columns on the west side, and the eight lanes stacked north
-to south on the east side beside their output pins.
+The picture shows run r04 after routing and the ECO stage, signal metals M2
+to M7 only: the parameter, state and code macros in three columns on the
+west side, the eight lanes stacked north to south on the east side beside
+their output pins, and the M6 and M7 supply straps over everything.
 
 ## Targets and results
 
-Figures are from the runs in `runs/`: r02 (commit f1f4b09, placement) and
-r03 (same RTL, clock tree and global routing). None of them is signed off.
+The figures are from run r04 (commit 23ba3f9, RTL of f1f4b09) and its full
+`signoff run`, unless a row says otherwise. The design is not signed off:
+that run ended in SIGNOFF FAIL on the two items below marked open.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (r04) | Status |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | WNS +76.6 ps placed (r02), +10.1 ps at global route (r03) | open: not routed |
-| Hold at FF | met | +5.8 ps at global route (r03) | open: not routed |
-| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | met (RTL bench) |
-| Latency, last slot to `smp_valid` | at most 16 clocks | `bench_latency_cycles` = 14 | met (RTL bench) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | +37.1 ps worst setup slack, `func` mode (estimate: SRAM views are typical only) | met |
+| Hold at SS, TT and FF | met | +2.3 ps worst, both modes | met |
+| Shift mode | 100 MHz | +815.9 ps setup, +2.3 ps hold | met |
+| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | met |
+| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and in the final netlist (`check_latency.py`) | met |
 | Lanes | 7 to 9 | 8 | met |
-| Placed cells | about 50,000 | 51,669 (r02) | met |
-| Starting utilisation | 54% | 53.2% at synthesis, 55% placed (r02) | met |
-| Outline | 1.4 times as tall as wide | 137.4 x 192.2 um core (1.40) | met |
-| SLVT share | at most 25% of cells | 0% (r02) | met |
-| Register fanout | at most 32 loads | 31 on the stitched netlist (r03) | met before routing |
-| Scan chains | about 1,000 flip-flops each | 122 (`pclk`) and 937 to 938 (r03) | met |
-| Clock tree | port registers within 30 ps, slew 60 ps at TT | +20.5 ps; 71.6 ps at a parameter macro clock pin (r03, estimated) | open |
-| Static IR drop | 3% per rail | not run | open |
-| Sign-off | `signoff` PASS | lock, design, bench, mutants, coverage and `--early` pass; size, structure, crossings, equiv, rtl, gatesim, grid, macros and placement pass on the stitched placed database | open |
+| Placed cells | about 50,000 | 51,669 after placement; 64,135 in the final layout, with 11,913 repair buffers, most of them hold buffers on scan paths | over |
+| Starting utilisation | 54% | 53.1% of the core at synthesis, 55.5% with scan flip-flops | met |
+| Outline | 1.4 times as tall as wide | core 137.376 x 192.240 um (1.40), die 141.696 x 196.560 um | met |
+| SLVT share | at most 25% of cells | 0.6% | met |
+| Register fanout | at most 32 loads | 31 on the final netlist | met |
+| Scan chains | about 1,000 flip-flops each | 122 (`pclk`) and 937 to 938; shift simulated through all ten | met |
+| Port registers, clock arrival | within 50 ps of the mean | 42.3 ps at SS | met |
+| Clock slew at TT | at most 60 ps | 34.4 ps | met |
+| Static IR drop | 3% per rail | VDD 2.73%, VSS 3.30% (estimate: SRAM powers assumed) | open |
+| Ports driven through a buffer | every switching port | `scan_out[0]` straight from a flip-flop | open |
+| Four-state run after reset | no control output unknown | RTL passes; netlist shows X sample and status bits from gate-level pessimism | open |
+| Power at TT on the workload | (reported) | 84.2 mW, 44.6 mW of it in the SRAMs (estimate) | - |
+| Sign-off | `signoff` PASS | SIGNOFF FAIL: ir, electrical (and two stale pending rows) | open |
 
 ## Status
 
+The RTL is frozen at commit f1f4b09 (see the specification's "RTL freeze").
 Closed: specification, reference model, full-size RTL, testbench (11 runs,
 mutants 29 of 30 and 19 of 20 caught, 100% line and branch coverage),
-constraints for the `func` and `shift` modes, the flow through placement
-with scan flip-flops swapped in and stitched, and the sign-off configuration
-for a full run.
+constraints for the `func` and `shift` modes, the full flow to GDS with
+scan stitching, clock tree, routing and a scripted ECO stage, the hand-off
+views, and a full sign-off run in both modes (r04).
 
-Open: a routed database and GDS, the full sign-off run, RTL freeze and the
-hand-off views. The first routing attempt (r03) was stopped to move the code
-macros apart. The SRAM clock pin slew is over the limit at the clock tree
-stage. The four-state run of the placed netlist shows unknown sample bits in
-frame 0, traced to gate-level pessimism in the accumulator's slot-0 load
-(see `runs/`); the RTL run is clean.
+Open: the VSS drop and the unbuffered `scan_out[0]` of r04. Commit 675984c
+halves the pitch of the M8 and M9 supply mesh (2.52% on r04's block with
+r04's powers) and buffers every scan output; a run of it to sign-off is
+the next step. The four-state run of the final netlist shows unknown sample
+and status bits, traced to gate-level pessimism in the accumulator's slot-0
+load (`runs/r03-first-route.rst`); the RTL run is clean. The cell count is
+over the planned 50,000 because of scan-path hold buffers.
 
 ## Use
 
@@ -64,7 +73,7 @@ Verilog, Python 3.
 | `make model-cases` | regenerates `tests/cases/workload_*.hex` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make views` | later flow stages and the hand-off views |
-| `make signoff` | the full `signoff run` and every own script on the final layout |
+| `make signoff` | rebuilds the flow to GDS as needed, then the full `signoff run` and every own script on the final layout (about 2.5 hours from an empty build) |
 
 ## Layout of the repository
 
