@@ -59,6 +59,16 @@ those views are typical only.
      - 0
      - 64,135
      - 15,548
+   * - r05 supply mesh
+     - 675984c
+     - ECO stage, stopped
+     - +31.4 (final report)
+     - 0
+     - -8.2 (final report, before the ECO)
+     - 0
+     - 0 (before the ECO)
+     -
+     -
 
 Records
 -------
@@ -69,6 +79,7 @@ Records
    r02-trial-placement
    r03-first-route
    r04-first-full-pass
+   r05-supply-mesh
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
 recorded (``make signoff SIGNOFF_ARGS=--record``), from run r04.

@@ -28,7 +28,7 @@ that run ended in SIGNOFF FAIL on the two items below marked open.
 | Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | met |
 | Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and in the final netlist (`check_latency.py`) | met |
 | Lanes | 7 to 9 | 8 | met |
-| Placed cells | about 50,000 | 51,669 after placement; 64,135 in the final layout, with 11,913 repair buffers, most of them hold buffers on scan paths | over |
+| Placed cells | about 50,000 | 51,669 after placement; 64,135 in the final layout, with 11,913 repair buffers, mostly hold buffers (about half of them on scan paths) | over |
 | Starting utilisation | 54% | 53.1% of the core at synthesis, 55.5% with scan flip-flops | met |
 | Outline | 1.4 times as tall as wide | core 137.376 x 192.240 um (1.40), die 141.696 x 196.560 um | met |
 | SLVT share | at most 25% of cells | 0.6% | met |
@@ -53,8 +53,12 @@ views, and a full sign-off run in both modes (r04).
 
 Open: the VSS drop and the unbuffered `scan_out[0]` of r04. Commit 675984c
 halves the pitch of the M8 and M9 supply mesh (2.52% on r04's block with
-r04's powers) and buffers every scan output; a run of it to sign-off is
-the next step. The four-state run of the final netlist shows unknown sample
+r04's powers) and buffers every scan output. Its run r05 routed with 0
+violations (+31.4 ps setup in the final report) and was stopped in the ECO
+stage, so neither fix has been judged by sign-off yet. Most of the 11,753
+repair buffers are hold buffers: about half drive scan inputs, between
+neighbouring flip-flops on different clock leaves, and scan reordering on
+the built tree is the planned way to cut them. The four-state run of the final netlist shows unknown sample
 and status bits, traced to gate-level pessimism in the accumulator's slot-0
 load (`runs/r03-first-route.rst`); the RTL run is clean. The cell count is
 over the planned 50,000 because of scan-path hold buffers.
