@@ -42,9 +42,21 @@ Figures so far
      - 11,913
      - 11,753
 
-The ECO stage started on 28 nets with hold misses (first router pass: 122
-violations). The run was stopped during that stage, so it has no sign-off
-result: the VSS drop and the scan output buffers are not
-judged on a layout of their own, and both stay pending. The next
+The ECO stage started on 28 nets with hold misses (router passes: 122,
+108 violations). The run was stopped during that stage, so it has no full
+sign-off result.
+
+The two fixed items were judged on the routed layout before the ECO stage
+(``base/6_final``), which the ECO changes only by hold buffers and the
+28 nets that they touch:
+
+.. code-block:: text
+
+   signoff run signoff/mpr.toml --only ir,electrical -D layout=base/6_final
+   ir pass drop/VDD 2.4944 % (at most 3), 17.5 mV at clkbuf_3_0_0_u_render/g_lane[0].u_lane/lane_clk (57.24, 142.29)
+   ir pass drop/VSS 2.5151 % (at most 3), 17.6 mV at u_render/u_state_b_lo/u_macro (47.24, 30.576)
+   electrical pass port_buffers 0 ports meet logic with no buffer or pad between
+
+Their pending rows were removed. The next
 ``make signoff`` starts again from the ECO stage if the build folder
 survives, and from the floorplan otherwise.

@@ -36,11 +36,11 @@ that run ended in SIGNOFF FAIL on the two items below marked open.
 | Scan chains | about 1,000 flip-flops each | 122 (`pclk`) and 937 to 938; shift simulated through all ten | met |
 | Port registers, clock arrival | within 50 ps of the mean | 42.3 ps at SS | met |
 | Clock slew at TT | at most 60 ps | 34.4 ps | met |
-| Static IR drop | 3% per rail | VDD 2.73%, VSS 3.30% (estimate: SRAM powers assumed) | open |
-| Ports driven through a buffer | every switching port | `scan_out[0]` straight from a flip-flop | open |
+| Static IR drop | 3% per rail | VDD 2.73%, VSS 3.30% in r04; VDD 2.49%, VSS 2.52% on r05's routed layout before its ECO stage (estimates: SRAM powers assumed) | met on r05, full run to come |
+| Ports driven through a buffer | every switching port | `scan_out[0]` straight from a flip-flop in r04; every port buffered on r05's routed layout | met on r05, full run to come |
 | Four-state run after reset | no control output unknown | RTL passes; netlist shows X sample and status bits from gate-level pessimism | open |
 | Power at TT on the workload | (reported) | 84.2 mW, 44.6 mW of it in the SRAMs (estimate) | - |
-| Sign-off | `signoff` PASS | SIGNOFF FAIL: ir, electrical (and two stale pending rows) | open |
+| Sign-off | `signoff` PASS | r04: SIGNOFF FAIL on ir and electrical (and two stale pending rows); r05: ir and electrical pass with `--only` before the ECO stage, no full run | open |
 
 ## Status
 
@@ -55,7 +55,9 @@ Open: the VSS drop and the unbuffered `scan_out[0]` of r04. Commit 675984c
 halves the pitch of the M8 and M9 supply mesh (2.52% on r04's block with
 r04's powers) and buffers every scan output. Its run r05 routed with 0
 violations (+31.4 ps setup in the final report) and was stopped in the ECO
-stage, so neither fix has been judged by sign-off yet. Most of the 11,753
+stage. On its routed layout before that stage, `signoff run --only
+ir,electrical` passed both fixed items (VSS drop 2.52%, every port
+buffered); a full sign-off run of r05 has not been made. Most of the 11,753
 repair buffers are hold buffers: about half drive scan inputs, between
 neighbouring flip-flops on different clock leaves, and scan reordering on
 the built tree is the planned way to cut them. The four-state run of the final netlist shows unknown sample
