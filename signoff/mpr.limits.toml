@@ -69,3 +69,10 @@ max = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# OUTLINE
+# Set at RTL freeze: 54% starting utilisation of the frozen netlist's cells
+# and macros, 1.4 times as tall as wide (die 141.696 x 196.560 um).
+[[goal]]
+figure = "die_area_um2"
+max = 27900
