@@ -379,12 +379,27 @@ Power, clock and threshold voltage
 RTL freeze
 ----------
 
-The RTL is frozen at commit f1f4b09, the last commit that changed
-``rtl/``. The first full pass (run r04) took it through the clock tree,
-routing and the full sign-off run and called for no RTL change. The
-outline joined the targets at freeze: a die of 141.696 x 196.560 um and a
-core of 137.376 x 192.240 um (1.40 times as tall as wide), which
-``flow/floorplan.py`` derives from this RTL's synthesized netlist at 54%
-utilisation. From freeze on, CI runs coverage with the testbench, and any
-change of the RTL is made as an ECO on the frozen database, with the RTL
-change as a patch under ``eco/`` and a sign-off configuration of its own.
+The RTL was frozen at commit f1f4b09 after the first full pass (run r04).
+The outline joined the targets at freeze: a die of 141.696 x 196.560 um
+and a core of 137.376 x 192.240 um (1.40 times as tall as wide), which
+held that netlist at 54% utilisation. ``flow/floorplan.py`` now writes
+these figures as fixed values, so a change of the netlist does not move
+the outline, and ``scripts/check_floorplan.py`` reports utilisation
+against them.
+
+Until release 1.0, an RTL change with a reason from a report goes into
+``rtl/`` directly and is listed here. After the release, changes are made
+as ECOs on the frozen database, with the RTL change as a patch under
+``eco/`` and a sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each lane's I and Q accumulators and its output shift setting are
+       reset (two more reset leaf copies per lane, 29 loads each).
+     - The four-state simulation of the netlist showed X sample words in
+       frame 0 and an X saturation status read after reset. The
+       accumulator started unknown, and the mapped adder logic kept the X
+       through the slot-0 load (terms of the form ``a AND NOT a``).

@@ -5,8 +5,6 @@ import sys
 
 import odb
 
-UTILISATION = 0.54
-ASPECT = 1.4                  # height over width
 CORE_MARGIN = 2.16            # die edge to core edge, um
 GRID_X = 0.432                # sites (0.054) and M5 tracks (0.048)
 GRID_Y = 2.16                 # eight rows (0.27) and M4 tracks (0.048)
@@ -52,6 +50,11 @@ def area_um2(block, instances):
 
 
 # OUTLINE
+# Frozen with the RTL: the core held the first full pass's netlist at 54%
+# utilisation, 1.40 times as tall as wide. A netlist change no longer moves it.
+DIE = (0.0, 0.0, 141.696, 196.560)
+CORE = (CORE_MARGIN, CORE_MARGIN, 139.536, 194.400)
+
 
 def outline(synth_db, outline_path):
     database, block = load_block(synth_db)
@@ -60,17 +63,14 @@ def outline(synth_db, outline_path):
     cells = [instance for instance in instances if not instance.getMaster().isBlock()]
     macro_area = area_um2(block, macros)
     cell_area = area_um2(block, cells)
-    core_area = (macro_area + cell_area) / UTILISATION
-    height = snap_up(math.sqrt(core_area * ASPECT), GRID_Y)
-    width = snap_up(height / ASPECT, GRID_X)
-    die_width = width + 2 * CORE_MARGIN
-    die_height = height + 2 * CORE_MARGIN
+    width = CORE[2] - CORE[0]
+    height = CORE[3] - CORE[1]
     print(f"floorplan: {len(cells)} cells of {cell_area:.0f} um2 and {len(macros)} macros of "
-          f"{macro_area:.0f} um2 give a core of {width:.3f} x {height:.3f} um at "
-          f"{100 * (macro_area + cell_area) / (width * height):.1f}% and aspect {height / width:.3f}")
+          f"{macro_area:.0f} um2 fill {100 * (macro_area + cell_area) / (width * height):.1f}% of the "
+          f"{width:.3f} x {height:.3f} um core (aspect {height / width:.3f})")
     with open(outline_path, "w") as handle:
-        handle.write(f"0 0 {die_width:.3f} {die_height:.3f}\n")
-        handle.write(f"{CORE_MARGIN:.3f} {CORE_MARGIN:.3f} {CORE_MARGIN + width:.3f} {CORE_MARGIN + height:.3f}\n")
+        handle.write(" ".join(f"{value:.3f}" for value in DIE) + "\n")
+        handle.write(" ".join(f"{value:.3f}" for value in CORE) + "\n")
 
 
 # PLAN

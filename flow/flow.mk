@@ -24,7 +24,7 @@ FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_GRT_INPUTS)
 FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/layer_rc.tcl flow/final_timing.tcl
 FLOW_ECO_INPUTS = $(FLOW_FINAL_INPUTS) flow/eco.tcl
-FLOW_VIEWS_INPUTS = $(FLOW_ECO_INPUTS) flow/views.tcl
+FLOW_VIEWS_INPUTS = $(FLOW_ECO_INPUTS) flow/views.tcl constraints/mpr_func_case.sdc constraints/mpr_shift.sdc scripts/check_views.py
 
 .PHONY: synth floorplan place place-netlist place-check place-image flow-stamps cts grt route final eco views layout-image
 
@@ -80,8 +80,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_WORK)/synth.sha $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-1_synth
 
 # FLOORPLAN
-# The outline follows the synthesized netlist: 54% utilisation of cells and
-# macros, 1.4 times as tall as wide.
+# The outline is frozen in flow/floorplan.py, which reports the netlist's
+# utilisation of it.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha $(FLOW_RESULTS)/1_synth.odb
 	$(FLOW_OPENROAD) -python -exit flow/floorplan.py outline $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/outline.txt
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' DIE_AREA="$$(sed -n 1p $(FLOW_WORK)/outline.txt)" CORE_AREA="$$(sed -n 2p $(FLOW_WORK)/outline.txt)" do-floorplan
@@ -119,16 +119,28 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_WORK)/eco.sha $(FLOW_RESULTS)/6_final.gd
 
 # VIEWS
 # Each corner's timing model and parasitics come from a session that has
-# only that corner loaded.
+# only that corner loaded, and each mode's model from that mode's
+# constraints, as sign-off declares them. The read-back then loads the
+# views as the die would and compares them with the block's own timing.
 FLOW_VIEW_CORNERS = slow fast
+FLOW_VIEW_MODES = func shift
+FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
+FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
+FLOW_VIEW_THREADS ?= 8
 
 $(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_ECO_RESULTS)/6_final.gds
+	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
 	for corner in $(FLOW_VIEW_CORNERS); do \
-	  $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco CORNERS=$$corner VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' \
-	    VIEWS_DIR=$(CURDIR)/$(FLOW_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	  for mode in $(FLOW_VIEW_MODES); do \
+	    if [ $$mode = func ]; then sdc='$(FLOW_VIEW_SDC_func)'; else sdc='$(FLOW_VIEW_SDC_shift)'; fi; \
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_VIEW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco \
+	      CORNERS=$$corner VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODE=$$mode VIEW_MODES='$(FLOW_VIEW_MODES)' VIEW_SDC="$$sdc" \
+	      VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
+	  done; \
 	done
-	cp $(FLOW_ECO_RESULTS)/6_final.sdc $(FLOW_VIEWS)/mpr.sdc
+	$(FLOW_OPENROAD) -python -exit scripts/check_views.py --views $(FLOW_VIEWS) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' \
+	  --work $(FLOW_WORK)/views_check --threads $(FLOW_VIEW_THREADS)
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_VIEWS)/mpr.gds
 
 # CHECKS
@@ -146,4 +158,5 @@ place-image: place
 	$(or $(PYTHON_EXE),python3) flow/place_image.py draw $(FLOW_WORK)/place.json $(FLOW_WORK)/place.png
 
 layout-image: eco
-	$(or $(PYTHON_EXE),python3) flow/layout_image.py $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/layout.png
+	$(FLOW_OPENROAD) -python -exit flow/layout_image.py dump $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_WORK)/layout.json
+	$(or $(PYTHON_EXE),python3) flow/layout_image.py draw $(FLOW_WORK)/layout.json $(FLOW_WORK)/layout.png

@@ -19,11 +19,12 @@ module mpr_lane (
 );
 
   // RESET
-  // Copy 0 serves the ungated flags, copy 1 the gated slot-0 flags and the clock gate.
-  logic [1:0] reset_n;
+  // Copy 0 serves the ungated flags, copy 1 the gated slot-0 flags and the
+  // clock gate, copies 2 and 3 the I and Q accumulators.
+  logic [3:0] reset_n;
 
   mpr_reset_leaf #(
-    .COPIES (2)
+    .COPIES (4)
   ) u_reset_leaf (
     .clk      (clk),
     .branch_n (reset_branch),
@@ -189,7 +190,9 @@ module mpr_lane (
   (* keep *) logic [11:0][3:0] shift10_q;
 
   always_ff @(posedge lane_clk) begin
-    if (first_q[8]) begin
+    if (!reset_n[1]) begin
+      shift9_q <= '0;
+    end else if (first_q[8]) begin
       shift9_q <= frame_shift;
     end
   end
@@ -245,12 +248,19 @@ module mpr_lane (
     end
 
     // edge 10: accumulate; the slot-0 flag loads the first product instead of adding it
+    // The sum is reset, so that no unknown value is held in the loop. The
+    // slot-0 load alone leaves it unknown in gate-level simulation, where the
+    // adder's mapped logic passes X through terms that cancel in hardware.
     assign product = {{7{product9_q[21]}}, product9_q};
     assign total   = sum10_q + product;
 
     for (genvar k = 0; k < 29; k++) begin : g_sum
       always_ff @(posedge lane_clk) begin
-        sum10_q[k] <= first9_q[3*half+k/10] ? product[k] : total[k];
+        if (!reset_n[2+half]) begin
+          sum10_q[k] <= 1'b0;
+        end else begin
+          sum10_q[k] <= first9_q[3*half+k/10] ? product[k] : total[k];
+        end
       end
     end
 

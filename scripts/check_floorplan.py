@@ -11,6 +11,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
 # TARGETS
+DIE = (0.0, 0.0, 141.696, 196.560)         # um, frozen with the RTL
+CORE = (2.160, 2.160, 139.536, 194.400)
 UTILISATION = 54.0            # percent of the core, cells and macros at synthesis
 UTILISATION_TOLERANCE = 2.0   # percentage points
 EDGE_CLEARANCE = 14.0         # um, unless flush with the core edge
@@ -96,6 +98,16 @@ def overlaps(first, second):
 
 
 # UTILISATION AT FLOORPLAN
+
+def check_outline(report, block):
+    dbu = block.getDbUnitsPerMicron()
+    for name, box, frozen in (("die", block.getDieArea(), DIE), ("core", block.getCoreArea(), CORE)):
+        edges = [value / dbu for value in rect(box)]
+        same = all(abs(edge - value) < 0.0005 for edge, value in zip(edges, frozen))
+        report.item(same, f"{name} outline",
+                    f"({', '.join(f'{edge:.3f}' for edge in edges)}) um against the frozen "
+                    f"({', '.join(f'{value:.3f}' for value in frozen)})")
+
 
 def check_utilisation(report, block, database):
     core = rect(block.getCoreArea())
@@ -416,6 +428,8 @@ def main():
         floorplan_db, floorplan = load(options.floorplan)
         placed_db, placed = load(options.placed)
         print(f"check_floorplan: {options.floorplan}, {options.placed}, {options.config}")
+        check_outline(report, floorplan)
+        check_outline(report, placed)
         check_utilisation(report, floorplan, floorplan_db)
         check_macros(report, placed, placed_db, settings)
         check_pins(report, placed)
