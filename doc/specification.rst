@@ -395,9 +395,11 @@ as ECOs on the frozen database, with the RTL change as a patch under
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Commit
+     - Change
      - Reason
-   * - Each lane's I and Q accumulators and its output shift setting are
+   * - b39d148
+     - Each lane's I and Q accumulators and its output shift setting are
        reset (two more reset leaf copies per lane, 29 loads each).
      - The four-state simulation of the netlist showed X sample words in
        frame 0 and an X saturation status read after reset. The

@@ -6,8 +6,8 @@ FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mpr/base
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/mpr/eco
 FLOW_VIEWS ?= build/views
-FLOW_OPENROAD = openroad -no_splash -threads 8
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=8
+FLOW_OPENROAD = openroad -no_splash -threads $(CORES)
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(CORES)
 
 # The platform sets DONT_USE_CELLS, so additions go on make's command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and is left to
