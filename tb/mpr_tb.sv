@@ -12,6 +12,9 @@ module mpr_tb;
   localparam int  WORKLOAD_RECORDS = 8192;
   localparam int  WORKLOAD_OPS     = 8192;
   localparam int  WORKLOAD_FRAMES  = 16384;
+  localparam int  ZERO_WORDS       = 6;  // frames 0 to 5 after a core reset render no ray
+  localparam int  APB_RESET_WORDS  = 3;
+  localparam int  POWER_ON_EDGES   = 4;  // pclk edges of presetn low before rst_n may rise
 
   string test_name;
   real   clk_period = 1.0;
@@ -116,11 +119,14 @@ module mpr_tb;
       return;
     end
     finished = 1'b1;
-    $display("COVER words=%0d wraps=%0d freeze_changes=%0d prev_chips=%0d prev_differs=%0d next_chips=%0d restarts=%0d restart_ones=%0d saturated_words=%0d largest_sum=%0d positions=%0d/%0d/%0d/%0d strobes=%0d ignored=%0d",
+    if (watch_left > 0) begin
+      fail($sformatf("%0d first word(s) after the %s not compared", watch_left, watch_name));
+    end
+    $display("COVER words=%0d wraps=%0d freeze_changes=%0d prev_chips=%0d prev_differs=%0d next_chips=%0d restarts=%0d restart_ones=%0d saturated_words=%0d largest_sum=%0d positions=%0d/%0d/%0d/%0d strobes=%0d ignored=%0d resets=%0d first_words=%0d",
              checked_words, cover_wraps, cover_freeze_changes, cover_prev_chips, cover_prev_differs, cover_next_chips,
              cover_restarts, cover_restart_ones, cover_saturated_words, cover_largest_sum,
              cover_position[0], cover_position[1], cover_position[2], cover_position[3],
-             strobes_taken, strobes_ignored);
+             strobes_taken, strobes_ignored, watch_count, watch_words);
     if (failures == 0 && checked_words > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -238,6 +244,33 @@ module mpr_tb;
   longint latency_max      = 0;
   longint latency_min      = 1000;
 
+  // RESET WATCH
+  // The first words after each reset are held to their stated values, and
+  // no sample or status bit may be unknown from the end of the reset on.
+  string   watch_name       = "";
+  bit      watch_core       = 1'b0;
+  int      watch_left       = 0;
+  int      watch_count      = 0;
+  int      watch_words      = 0;
+  int      core_releases    = 0;
+  int      apb_releases     = 0;
+  bit      valid_known      = 1'b0;  // from the first release of rst_n
+  bit      data_known       = 1'b0;  // from the first smp_valid after a core reset
+  bit      valid_reported   = 1'b0;
+  bit      data_reported    = 1'b0;
+  int      apb_low_edges    = 0;
+  realtime apb_release_time = 0.0;
+
+  function automatic void start_watch(string name, bit core, int words);
+    if (watch_left > 0) begin
+      fail($sformatf("%0d first word(s) after the %s not compared before the %s ended", watch_left, watch_name, name));
+    end
+    watch_name = name;
+    watch_core = core;
+    watch_left = words;
+    watch_count++;
+  endfunction
+
   // WORKLOAD VECTORS
   bit          workload_on = 0;
   int          workload_end_frame = -1;
@@ -343,6 +376,9 @@ module mpr_tb;
       core_in_reset = 1'b0;
       frame_base    = edge_count + 3;
       leave_core_reset();
+      core_releases++;
+      valid_known = 1'b1;
+      start_watch(core_releases == 1 ? "power-on reset" : $sformatf("core reset %0d", core_releases - 1), 1'b1, ZERO_WORDS);
     end
   endfunction
 
@@ -689,7 +725,7 @@ module mpr_tb;
     end
   endfunction
 
-  function automatic void check_word(int frame, logic [255:0] seen);
+  function automatic bit check_word(int frame, logic [255:0] seen);
     int              slot;
     realtime         start;
     int              low;
@@ -702,7 +738,7 @@ module mpr_tb;
     slot = frame % 8;
     if (predicted_frame[slot] != frame) begin
       fail($sformatf("no prediction for the word of frame %0d", frame));
-      return;
+      return 1'b0;
     end
     start   = predicted_start[slot];
     emitted = $realtime - clk_period / 2.0;
@@ -752,6 +788,28 @@ module mpr_tb;
 
     checked_words++;
     last_checked_frame = frame;
+    return matched >= 0;
+  endfunction
+
+  // Words of frames 0 to 5 after a core reset are zero, whatever the stream
+  // and the settings did. After an APB reset alone the words go on, in the
+  // setting of before the reset until the defaults arrive.
+  function automatic void watch_word(int frame, longint base, logic [255:0] seen, bit matched);
+    if (watch_left == 0 || core_in_reset) begin
+      return;
+    end
+    if (watch_core) begin
+      if (base != frame_base || frame >= ZERO_WORDS) begin
+        return;
+      end
+      if (seen !== '0) begin
+        fail($sformatf("first words after the %s: frame %0d word is %h, expected zero", watch_name, frame, seen));
+      end
+    end else if (!matched) begin
+      fail($sformatf("first words after the %s: frame %0d word matches no setting that the reset allows", watch_name, frame));
+    end
+    watch_left--;
+    watch_words++;
   endfunction
 
   // OUTPUT MONITOR
@@ -788,8 +846,20 @@ module mpr_tb;
     end
     if (core_in_reset && edge_count >= reset_low_edge) begin
       hold_check = 1'b0;
+      data_known = 1'b0;
     end
     due = pulse_due(edge_count, frame, base);
+    if (due && !core_in_reset) begin
+      data_known = 1'b1;
+    end
+    if (valid_known && !valid_reported && $isunknown(smp_valid)) begin
+      valid_reported = 1'b1;
+      fail($sformatf("smp_valid is unknown at edge %0d", edge_count));
+    end
+    if (data_known && !data_reported && $isunknown(smp_data)) begin
+      data_reported = 1'b1;
+      fail($sformatf("smp_data has unknown bits at edge %0d: %h", edge_count, smp_data));
+    end
     if (smp_valid !== due) begin
       fail($sformatf("smp_valid is %b at edge %0d, expected %b%s", smp_valid, edge_count, due,
                      base >= 0 ? $sformatf(" (frame %0d cycle %0d)", int'((edge_count - base) / FRAME_CYCLES),
@@ -797,7 +867,7 @@ module mpr_tb;
       return;
     end
     if (due) begin
-      check_word(frame, smp_data);
+      watch_word(frame, base, smp_data, check_word(frame, smp_data));
       held_word  = smp_data;
       hold_check = 1'b1;
       latency = edge_count - (base + longint'(frame) * FRAME_CYCLES + 95);
@@ -901,6 +971,7 @@ module mpr_tb;
       if (!apb_in_reset) begin
         apb_in_reset = 1'b1;
       end
+      apb_low_edges++;
       reg_lane_en = DEFAULT_LANE_EN;
       reg_scale   = DEFAULT_SHIFT;
     end else if (apb_in_reset) begin
@@ -910,15 +981,33 @@ module mpr_tb;
       transfer_chain    = $realtime + REQUEST_NS;
       transfer_free_at  = transfer_chain + TRANSFER_NS;
       push_setting(default_setting(), $realtime, transfer_free_at);
+      apb_low_edges    = 0;
+      apb_release_time = $realtime;
+      apb_releases++;
+      // at power-on the core's watch covers both resets
+      if (!core_in_reset && !(watch_core && watch_left > 0)) begin
+        start_watch($sformatf("APB reset %0d", apb_releases - 1), 1'b0, APB_RESET_WORDS);
+      end
     end
   end
 
   // STATUS READ BOUNDS
+  // The first status transfer after an APB reset starts after it, so no
+  // status read shows the core from before the APB reset ended.
+  function automatic realtime earliest_snapshot(realtime read_time);
+    realtime snapshot_min;
+    snapshot_min = read_time - STATUS_LAG_NS - 20.0;
+    if (snapshot_min < apb_release_time) begin
+      snapshot_min = apb_release_time;
+    end
+    return snapshot_min;
+  endfunction
+
   function automatic void count_bounds(input realtime events [$], input realtime early, input realtime late,
                                        input realtime clear_time, input realtime clear_deadline,
                                        input realtime read_time, output int lower, output int upper);
     realtime snapshot_min;
-    snapshot_min = read_time - STATUS_LAG_NS - 20.0;
+    snapshot_min = earliest_snapshot(read_time);
     lower = 0;
     upper = 0;
     foreach (events[i]) begin
@@ -982,7 +1071,7 @@ module mpr_tb;
     realtime snapshot_min;
     int      lower;
     int      upper;
-    snapshot_min = read_time - STATUS_LAG_NS - 20.0;
+    snapshot_min = earliest_snapshot(read_time);
     lower = 0;
     upper = 1;
     if (snapshot_min > code_ready_from && read_time >= status_valid_from) begin
@@ -1107,6 +1196,13 @@ module mpr_tb;
     end
     if (waits > 0 && done_edge > apb_release_edge + 6) begin
       fail($sformatf("APB access to %03h took %0d wait states outside the APB reset", address, waits));
+    end
+
+    if (!write && $isunknown(read_data)) begin
+      fail($sformatf("apb_prdata has unknown bits reading %03h: %h", address, read_data));
+    end
+    if ($isunknown(error)) begin
+      fail($sformatf("apb_pslverr is unknown for the access to %03h", address));
     end
 
     index = int'(address[11:2]);
@@ -1297,16 +1393,38 @@ module mpr_tb;
   endtask
 
   task automatic power_up();
+    record_t none;
+    none = '0;
+    power_on(1'b0, none);
+  endtask
+
+  // Both resets in the interface's power-on order: rst_n rises once presetn
+  // has been low for four pclk edges. Status reads start as presetn rises,
+  // and a record, if asked for, is offered from the cycle in which rst_n rises.
+  task automatic power_on(bit offer, record_t record);
     stall_noise      = !workload_on;
     core_reset_from  = 0;
-    core_reset_until = 8;
+    core_reset_until = longint'(1) << 40;
     fork
       begin
-        repeat (4) @(negedge pclk);
-        presetn = 1'b1;
+        apb_request(1'b0, ADDR_SAT, 32'h0, POWER_ON_EDGES);
+        apb_check(ADDR_STATUS);
+        apb_check(ADDR_ERRORS);
       end
     join_none
+    while (apb_low_edges < POWER_ON_EDGES) begin
+      @(negedge clk);
+    end
+    core_reset_until = edge_count + 1;
+    if (offer) begin
+      stall_noise = 1'b0;
+      send_record(record, core_reset_until);
+    end
     wait_core_out_of_reset();
+    if (offer) begin
+      wait_stream_idle();
+      stall_noise = !workload_on;
+    end
   endtask
 
   // Core reset from the current cycle; returns the cycle in which rst_n rises.
@@ -1474,10 +1592,13 @@ module mpr_tb;
     longint      served;
     logic [383:0] bits;
 
-    power_up();
-    rays = random_rays('{0, 95, 7, 40, 63, 88});
+    // ray 0 waits on the stream from the cycle in which rst_n rises
+    record = random_ray(0);
+    power_on(1'b1, record);
+    rays = random_rays('{95, 7, 40, 63, 88});
     wait_frame(6);
     load_rays(rays);
+    expect_active(0, 1'b1);
 
     // one write, then errors for the reset to clear
     apb_write(ADDR_LANE_EN, 32'hB7);
@@ -1498,11 +1619,13 @@ module mpr_tb;
     push_beat(bits[255:128], 1'b0, 0);
     wait_stream_idle();
     wait_frame(current_frame(), 50);
+    stall_noise = 1'b0;
     core_reset(6, release_cycle);
     send_record(rays[0], release_cycle);
     wait_cycle(release_cycle);
     #(clk_period * 0.2);
     apb_check(ADDR_LANE_EN);
+    apb_check(ADDR_SAT);
 
     // rays again after the reset
     wait_core_out_of_reset();
@@ -1510,6 +1633,7 @@ module mpr_tb;
       send_record(rays[i]);
     end
     wait_stream_idle();
+    stall_noise = 1'b1;
     strobe_now();
     wait_swap();
     wait_frame(8);
@@ -1536,6 +1660,7 @@ module mpr_tb;
     if (swap_frame < 0) begin
       fail("test intent: no swap pending at the second reset");
     end
+    stall_noise = 1'b0;
     core_reset(5, release_cycle);
     send_record(rays[0], release_cycle);
     wait_cycle(release_cycle);
@@ -1544,12 +1669,14 @@ module mpr_tb;
     end
     #(clk_period * 0.2);
     apb_write(ADDR_LANE_EN, 32'h7E);
+    apb_check(ADDR_STATUS);
 
     wait_core_out_of_reset();
     for (int i = 1; i < rays.size(); i++) begin
       send_record(rays[i]);
     end
     wait_stream_idle();
+    stall_noise = 1'b1;
     strobe_now();
     wait_swap();
     wait_frames(20);
@@ -1671,6 +1798,8 @@ module mpr_tb;
     apb_check_exact(ADDR_SAT);
     apb_check_exact(ADDR_ERRORS);
     apb_reset_then_access(1'b0, ADDR_LANE_EN, 32'h0, release_cycle);
+    apb_check(ADDR_SAT);
+    apb_check(ADDR_STATUS);
     record = random_ray(40);
     send_record(record, release_cycle);
     wait_frames(22);
@@ -1685,6 +1814,8 @@ module mpr_tb;
     apb_write(ADDR_LANE_EN, 32'h3C);
     wait_frames(14);
     apb_reset_then_access(1'b1, ADDR_SCALE, 32'd9, release_cycle);
+    apb_check(ADDR_SAT);
+    apb_check(ADDR_ERRORS);
     record = random_ray(41);
     send_record(record, release_cycle);
     wait_frames(22);
