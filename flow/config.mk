@@ -37,7 +37,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export HOLD_SLACK_MARGIN = 15
+# The flow's final hold on extracted parasitics read 2.4 ps better than
+# sign-off's (run r04: +4.7 against +2.3 ps), so hold is repaired to 5 ps
+# beyond the specification's 10 ps of uncertainty. The 15 ps used before
+# put hold buffers on half of the scan inputs.
+export HOLD_SLACK_MARGIN = 5
 
 # RUN
 export NUM_CORES = 8

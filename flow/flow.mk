@@ -11,15 +11,18 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 # The platform sets DONT_USE_CELLS, so additions go on make's command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and is left to
-# timing repair.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+# timing repair. The platform's bar on every *xp* cell is written out by
+# family, so that the hold delay cells (HB1xp67 to HB4xp67) are free for
+# hold repair after synthesis.
+FLOW_XP_FAMILIES = AOI OAI NAND NOR INV XOR XNOR MAJI HA O2A1O1I A2O1A1
+FLOW_DONT_USE = *x1p*_ASAP7* $(foreach family,$(FLOW_XP_FAMILIES),$(family)*xp*_ASAP7*) SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB*_ASAP7* *_ASAP7_75t_SL
 
 FLOW_YOSYS_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl
 FLOW_SYNTH_INPUTS = $(FLOW_YOSYS_INPUTS) constraints/mpr.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SYNTH_INPUTS) flow/layout.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-FLOW_PLACE_INPUTS = $(FLOW_FLOORPLAN_INPUTS) flow/scan_stitch.tcl flow/post_place.tcl
-FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/port_clocks.tcl flow/report_timing.tcl
+FLOW_PLACE_INPUTS = $(FLOW_FLOORPLAN_INPUTS) flow/scan_common.tcl flow/scan_stitch.tcl flow/post_place.tcl
+FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/report_timing.tcl
 FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_GRT_INPUTS)
 FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/layer_rc.tcl flow/final_timing.tcl

@@ -6,7 +6,7 @@
 # are clocked nearest the mean, among the leaves close to it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_skew_limit 20.0      ;# ps, of the specification's 30, for routing to come
+set port_skew_limit 20.0      ;# ps, of the specification's 50, for routing to come
 set leaf_reach [expr {60 * $dbu}]
 set leaf_room 4               ;# registers added to one leaf at most
 

@@ -1,3 +1,9 @@
+# CLOCK BALANCE
+set ::clock_tree_built 1
+source $::env(MPR_ROOT)/constraints/mpr.sdc
+estimate_parasitics -placement
+source $::env(MPR_ROOT)/flow/clock_balance.tcl
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven from
 # the net above the nearest leaf of the clk tree that reaches flip-flops
@@ -61,9 +67,8 @@ detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists
-# only once the tree is built, so the constraints are read again here and
-# timing is repaired after that (SKIP_CTS_REPAIR_TIMING).
-set ::clock_tree_built 1
+# only once the tree is built and balanced, so the constraints are read
+# again here and timing is repaired after that (SKIP_CTS_REPAIR_TIMING).
 source $::env(MPR_ROOT)/constraints/mpr.sdc
 estimate_parasitics -placement
 
@@ -72,6 +77,13 @@ estimate_parasitics -placement
 source $::env(MPR_ROOT)/flow/port_clocks.tcl
 estimate_parasitics -placement
 source $::env(MPR_ROOT)/flow/port_clocks.tcl
+estimate_parasitics -placement
+
+# SCAN ORDER BY LEAF
+# The new scan nets are buffered before hold is repaired on them.
+source $::env(MPR_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -7,6 +7,8 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+source $::env(MPR_ROOT)/flow/clock_gates.tcl
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
 # above, at 19 ohm/um.

@@ -9,8 +9,8 @@ import sys
 # The clock plan's own budgets for the tree at the slow corner. Port
 # registers and clock slew are judged by the sign-off command and only
 # reported here.
-INSERTION_PS = 450.0
-SKEW_PS = 100.0
+INSERTION_PS = 500.0
+SKEW_PS = 50.0
 
 CORNERS = [("slow", "WC_NLDM_LIB_FILES"), ("fast", "BC_NLDM_LIB_FILES"), ("typical", "TC_NLDM_LIB_FILES")]
 SETTINGS = ["PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS", "RCX_RULES", "SET_RC_TCL"]

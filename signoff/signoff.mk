@@ -44,13 +44,13 @@ own-vt: $(SIGNOFF_NETLIST)
 	$(PYTHON) scripts/check_vt.py $<
 
 own-floorplan: $(SIGNOFF_DATABASE)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --placed $< --config flow/config.mk --chains $(SIGNOFF_RESULTS)/chains.json
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --placed $< --config flow/config.mk --chains $(SIGNOFF_RESULTS)/4_chains.json
 
 own-latency: $(SIGNOFF_NETLIST)
 	$(PYTHON) scripts/check_latency.py $< --work $(SIGNOFF_OWN)/latency
 
 own-scan-shift: $(SIGNOFF_NETLIST)
-	$(PYTHON) scripts/check_scan_shift.py $< --chains $(SIGNOFF_RESULTS)/chains.json --work $(SIGNOFF_OWN)/scan_shift
+	$(PYTHON) scripts/check_scan_shift.py $< --chains $(SIGNOFF_RESULTS)/4_chains.json --work $(SIGNOFF_OWN)/scan_shift
 
 own-xprop-rtl:
 	$(PYTHON) scripts/check_xprop.py --work $(SIGNOFF_OWN)/xprop

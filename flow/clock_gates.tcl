@@ -1,0 +1,79 @@
+# CLOCK GATES SPLIT BY LOCATION
+# A lane's registers are spread over the block: its first stages sit beside
+# the sequencer in the west, the rest in the lane's row in the east. Behind
+# one clock gate, the tree below it then spans the block, and its far leaves
+# were clocked up to 120 ps after its near ones. Each gate is therefore
+# copied once for each compact group of its registers, by halving the group
+# across its longer side until it spans at most gate_span, and each copy is
+# placed at its group's centre. Every copy takes the same clock, enable and
+# test enable, so the logic is unchanged.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_span [expr {50 * $dbu}]     ;# width plus height of a group
+set gate_group 16                    ;# registers a group keeps at least
+
+proc ::split_sinks {sinks span smallest} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 2 * $smallest} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $smallest] \
+                 [::split_sinks [lrange $sorted $half end] $span $smallest]]
+}
+
+set gates 0
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+    [::split_sinks $sinks $gate_span $gate_group]]
+  incr gates
+
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+  puts [format "clock_gates: %s, %d registers in %d groups" [$gate getName] [llength $sinks] [llength $groups]]
+}
+global_connect
+puts "clock_gates: $copies copies added to $gates clock gates"
