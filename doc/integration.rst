@@ -4,78 +4,301 @@ Integration notes
 The rendering die carries four ``mpr`` instances for a 32-element array.
 These notes give what the die needs to know to place, clock, power and
 time them. The ports and their behaviour are in the interface
-specification.
+specification. Figures name the run whose layout gave them.
+``scripts/check_views.py`` reads the pin and budget tables below and
+holds the hand-off views to them, so the tables keep their columns.
 
 Placement and pins
 ------------------
 
-- The stream and epoch ports (``prm_*``) are on the west edge on M6, toward
-  the geometry engine. The parameter macros under them block M1 to M4.
-- The sample bus (``smp_*``) is on the east edge on M4, toward the
-  upconverter. Lane e's 32 bits lie at lane e's row, lane 0 at the north.
-- Clocks, resets, APB and scan are on the north edge on M5.
-- Signals use M1 to M7. M8 and M9 carry the block's supply pins (``VDD`` and
-  ``VSS``) as a mesh of 1.6 um straps at a 10.8 um pitch, to be joined from
-  the die's grid above or beside it.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Ports
+     - Edge
+     - Layers
+   * - ``prm_*``
+     - west
+     - M6
+   * - ``smp_*``
+     - east
+     - M4
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - north
+     - M5
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M8, M9
 
-- ``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. Both
-  enter at the north edge. The block's own tree starts at the ``clk`` pin.
-- The four instances stay sample-aligned only while they share one
-  ``rst_n`` and one ``prm_epoch``, each reaching every instance in the same
-  ``clk`` cycle. ``rst_n`` is a timed synchronous input with the stream's
-  450 ps budget, not an asynchronous reset. A reset must last at least four
-  edges of its clock.
-- A reset of one instance alone loses alignment until the next shared
-  reset.
+- The stream and epoch ports face the geometry engine. The parameter macros under them block M1 to M4.
+- The sample bus faces the upconverter. Lane e's 32 bits lie at lane e's row, lane 0 at the north.
+- Signals use M1 to M7. M8 and M9 carry the block's supply pins as a mesh of 1.6 um straps.
+- The abstract obstructs M1 to M9 over the whole block except a strip 2.1 um high along the south edge, which holds no shape of the block. Die wiring crosses the block only in that strip.
+- The block is placed unmirrored (R0), so that its pins face the geometry engine, the upconverter and the APB and clock trunk, and its supply pins meet the bumps below.
+
+Four instances side by side
+---------------------------
+
+The supply feed below fixes where an instance may stand. The block's IR
+analysis fed it from a bump array that repeats every 43.2 um for each
+rail. For every instance to see its bumps at the same block coordinates,
+instance origins must differ by whole multiples of 43.2 um in both
+directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Instance pitch
+     - Channel between instances
+     - Facing edges
+   * - east to west (a row)
+     - 172.8 um (4 bump pitches)
+     - 31.1 um
+     - east (``smp_*``, M4) toward the next instance's west (``prm_*``, M6)
+   * - north to south (a column)
+     - 216.0 um (5 bump pitches)
+     - 19.4 um
+     - south (no pins) toward the next instance's north (M5)
+
+- No edge may abut another instance. The west, east and north edges carry pins that need the channel to reach their trunk, and the bump grid leaves a channel anyway.
+- A column is the better choice. Every instance then keeps its west edge toward the geometry engine and its east edge toward the upconverter, and the channels carry only the north edge's 106 pins (clocks, resets, APB and scan). In a row, the middle instances' stream and sample buses, 132 and 257 wires, must pass through the 31.1 um channels.
+- The block keeps its cells 2.16 um inside its outline, so the channel widths need no further halo.
+
+Clocks
+------
+
+``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. Both
+enter at the north edge, and each has its own tree inside the block from
+its pin. The die balances its own trees to the insertion delays below.
+
+- Each register's latency is taken from the clock pin, midway between its early and late arrival, with the corner's derates.
+- The pin sees the slew that BUFx2_ASAP7_75t_L gives on the pin's net, as in sign-off: 90 ps rising on ``clk`` and 52 ps on ``pclk`` at SS, 44 ps and 26 ps at FF (run r05). A sharper edge shortens the tree, by 17 ps on ``clk`` at SS for an ideal one (run r04).
+- Port registers are the flip-flops that a functional port reaches or that reach one, scan ports aside.
+- ``make views`` writes these figures to ``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+   * - ``clk``
+     - SS
+     - all 8,435
+     - 258.7
+     - 297.6
+     - 343.8
+   * - ``clk``
+     - SS
+     - 685 port registers
+     - 264.6
+     - 301.8
+     - 325.3
+   * - ``clk``
+     - FF
+     - all 8,435
+     - 157.6
+     - 182.2
+     - 223.2
+   * - ``clk``
+     - FF
+     - 685 port registers
+     - 161.7
+     - 183.8
+     - 196.1
+   * - ``pclk``
+     - SS
+     - all 122
+     - 122.4
+     - 124.2
+     - 126.4
+   * - ``pclk``
+     - SS
+     - 50 port registers
+     - 122.4
+     - 124.9
+     - 126.4
+   * - ``pclk``
+     - FF
+     - all 122
+     - 72.7
+     - 74.4
+     - 76.0
+   * - ``pclk``
+     - FF
+     - 50 port registers
+     - 72.7
+     - 74.8
+     - 76.0
+
+These are run r05's figures, from its routed layout before the ECO stage,
+which adds only hold buffers. The clock gates were split by location and
+their groups balanced after run r05, so the release figures will differ.
+
+**Placeholder (release run):** the die's trees are balanced to the release
+layout's ``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``, which replace
+this table.
+
+Resets and alignment
+--------------------
+
+- ``rst_n`` and ``presetn`` are synchronous, active low, and sampled by one root register each. Each must be held low for at least four edges of its clock.
+- At power-on, ``rst_n`` must stay low until ``presetn`` has been low for four ``pclk`` edges, so that the configuration sender is defined before the core leaves reset.
+- The four instances stay sample-aligned only while one ``rst_n`` and one ``prm_epoch`` reach every instance in the same ``clk`` cycle. Each comes from one register on the die and is timed to all four instances as one synchronous path with the stream's budget, and the four ``clk`` pins hang on one balanced die tree, with the block's mean insertion delay counted in. An instance that samples either one cycle later than the others stays out of alignment until the next shared reset.
+- A reset of one instance alone loses its alignment until the next shared reset.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers, which
-``signoff`` measures on the layout. Every input is assumed driven by
+Budgets are the time outside the block, counted from the mean clock
+arrival at the block's registers. Every input is assumed driven by
 BUFx2_ASAP7_75t_L and every output loaded by 10 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-   * - ``prm_valid``, ``prm_data``, ``prm_last``, ``prm_epoch``, ``rst_n``
-     - 450 ps input delay against ``clk``
-   * - ``prm_ready``
-     - 450 ps output delay against ``clk``
+     - Clock
+     - Modes
+     - Input delay
+     - Output delay
+   * - ``prm_valid``, ``prm_data``, ``prm_last``, ``prm_epoch``, ``rst_n``, ``prm_ready``
+     - ``clk``
+     - func, shift
+     - 450 ps
+     - 450 ps
    * - ``smp_valid``, ``smp_data``
-     - 400 ps output delay against ``clk``
+     - ``clk``
+     - func, shift
+     -
+     - 400 ps
    * - ``apb_*``, ``presetn``
-     - 4.5 ns against ``pclk``
+     - ``pclk``
+     - func, shift
+     - 4500 ps
+     - 4500 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - func, shift
+     - 4500 ps
+     - 4500 ps
+   * - ``scan_in[1]`` to ``scan_in[9]``, ``scan_out[1]`` to ``scan_out[9]``
+     - ``clk``
+     - func
+     - 450 ps
+     - 450 ps
+   * - ``scan_in[1]`` to ``scan_in[9]``, ``scan_out[1]`` to ``scan_out[9]``
+     - ``clk``
+     - shift
+     - 4500 ps
+     - 4500 ps
 
-Test
-----
+Every minimum delay is 0 ps. In ``shift`` both clocks run at 10 ns and
+``scan_en`` is high, and in ``func`` it is low.
 
-``scan_en`` high shifts ten chains at up to 100 MHz on both clocks. Chain 0
-(``scan_in[0]`` to ``scan_out[0]``) holds the ``pclk`` flip-flops and
-chains 1 to 9 the ``clk`` flip-flops. Every scan flip-flop has only an
-inverted output, so a chain inverts once per flip-flop. ``scan_en`` must be
-low in functional use.
+The timing models count from the clock pin. At the die, a budget becomes
+an input delay of the budget plus the mean insertion delay of the port's
+clock, and an output delay of the budget less that mean.
+
+The models are nominal within their corner, and the die must allow for
+what they leave out:
+
+- OpenSTA sets the derates aside while it writes a model, so the block's 5% OCV is not in it. In run r05 the derates took up to 34 ps of setup slack and 31 ps of hold slack from a port at SS, and 20 ps and 19 ps at FF.
+- A model holds one clock-to-output for each edge, the latest. The earliest comes sooner, most on ``prm_ready``, which has two source registers: by 32 ps at SS and 15 ps at FF, and by up to 18 ps on ``smp_data`` (run r05). Hold at the die's receiving registers must allow for it.
+- A model's pin is a lumped capacitance, so the delay of a long port wire inside the block is not in it. In run r05 this puts the scan outputs' clock-to-output up to 28 ps too early.
+
+For these reasons the die signs off its timing flat, with ``mpr.v`` and the
+corner's SPEF for each instance, and uses the models for planning and for
+its clock trees.
+
+In run r04 the closest port hold at FF was on ``prm_data[122]``, a
+functional input that reaches ``u_stream/g_beat[1].beat_data[122]``
+through two buffers. It had +2.0 ps with the assumed driver and 0 ps
+outside the block. With an ideal edge at the pin it reads -4.0 ps,
+because the driver's 7 ps and its slew drop out. The die drives the port from a register and its
+own wiring, which adds far more than that, but it must never feed the
+stream faster than the assumed driver would.
+
+Supply
+------
+
+Each rail of each instance is fed on its M9 supply pins by twelve bumps of
+the die's array, at a pitch of 43.2 um per rail with pads 16 um across. The
+block's IR analysis drew the current at three points along each pad, 7.2 um
+apart, at these bump centres in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres x (um)
+     - Bump centres y (um)
+   * - ``VDD``
+     - 32.36, 75.56, 118.76
+     - 32.36, 75.56, 118.76, 161.96
+   * - ``VSS``
+     - 29.16, 72.36, 115.56
+     - 50.76, 93.96, 137.16, 180.36
+
+Every centre lies on an M9 supply pin of its own rail, where it crosses an
+M8 strap of that rail. With that feed the block's own static drop was
+2.49% on ``VDD`` and 2.52% on ``VSS`` (run r05, routed layout before the
+ECO stage), against the specification's 3% per rail. The drop of the
+die's bumps, redistribution and package comes on top, so the die must
+hold its share above the bumps to 0.48% of the supply or less, or feed
+the block more densely.
 
 Power
 -----
 
-The SRAM powers used for the block's own IR analysis are 3 mW per
-fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per fakeram7_128x64.
-These are estimates, as are all timing figures that rest on the fakeram
-views, which exist only for the typical corner. The static IR-drop limit of
-3% per rail is the block's share: a die that adds its own drop above the
-block's supply pins must hold the sum within its own budget.
+One instance draws 84.2 mW at TT on the workload run, of which 44.6 mW is
+in the SRAMs (run r04), so four draw about 337 mW. This is an estimate,
+since the SRAM views exist only for the typical corner. The IR analysis
+took 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per
+fakeram7_128x64, also estimates.
+
+Test
+----
+
+``scan_en`` high shifts ten chains at up to 100 MHz on both clocks.
+``scan_en`` must be low in functional use. Every scan flip-flop has only
+an inverted output, so a chain inverts once per flip-flop, and a chain of
+odd length returns its input inverted. ``make views`` writes the chains,
+as traced in the final netlist, to ``mpr_chains.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops (r04, r05)
+     - At ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - 122
+     - as shifted in
+   * - 1 and 5
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 938
+     - as shifted in
+   * - 2 to 4, 6 to 9
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 937
+     - inverted
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the routed block
-after the ECO stage:
+after the ECO stage, then reads them back as the die would.
 
 .. list-table::
    :header-rows: 1
@@ -85,16 +308,32 @@ after the ECO stage:
    * - ``mpr.gds``
      - layout with fill
    * - ``mpr.lef``
-     - abstract, pins on M4 to M6, supply pins on M8 and M9
-   * - ``mpr_slow.lib``, ``mpr_fast.lib``
-     - timing models at SS and FF, each written in a session with only its own corner loaded
+     - abstract, pins and obstructions as above
+   * - ``mpr_func_slow.lib``, ``mpr_func_fast.lib``
+     - timing models at SS and FF, ``func`` mode, ``scan_en`` held low
    * - ``mpr_slow.spef``, ``mpr_fast.spef``
-     - extracted parasitics
+     - extracted parasitics, one file per corner (the kit's extraction rules have a single corner, so both hold the same values)
    * - ``mpr.v``
      - netlist without physical-only cells
-   * - ``mpr.sdc``
-     - the block's constraints after the clock tree
+   * - ``mpr_func.sdc``, ``mpr_shift.sdc``
+     - the block's constraints in each mode, as signed off
+   * - ``mpr_clocks_slow.rpt``, ``mpr_clocks_fast.rpt``, ``mpr_chains.rpt``
+     - insertion delays and scan chains, as given above
 
-The timing models are written from the constraints without
-``set_driving_cell``, because the model would otherwise count the port
-driver into every arc from that port. The die applies its own drivers.
+- Each corner's views come from sessions with only that corner loaded. With several corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the die.
+- A model is written from its mode's constraints without ``set_driving_cell`` and ``set_load``. The model would otherwise count the port driver into every arc from that port, clock pins included, and an output's 10 fF into its clock-to-output before the die adds its own load. Each input keeps the slew of the assumed driver.
+- The models hold ``scan_en`` low, as the ``func`` sign-off mode does, and still time the scan ports, since the kit's scan input checks do not depend on the scan enable. A model's arcs do not depend on the clock period, so the same models serve scan shift at 10 ns.
+- There is no ``shift`` model. With ``scan_en`` held high, OpenSTA passes no clock edge through a clock gate, so a ``shift`` model would lose every port whose register sits behind a gate (11 of the 20 scan ports in run r04).
+- The read-back places the LEF in an empty die and checks the pin table above against it, and that the obstructions cover every SRAM macro of the GDS on M1 to M7. It loads each model in OpenSTA under the budget table above and compares every port's setup and hold slack with the block's own nominal timing on its netlist and SPEF, and an output's hold at its latest clock-to-output. A difference over 5 ps, a missing view or a port without a budget fails ``make views``. It also prints what the derates take and where the earliest clock-to-output comes sooner.
+
+The read-back fails on the layouts of runs r04 (after the ECO stage) and
+r05 (routed, before the ECO stage) on the scan outputs, and on one or two
+scan and APB inputs by less than 1 ps over the limit. The other port
+checks, 884 at each corner in r05, agree within 4.8 ps at SS and 5.1 ps
+at FF. In r04 the last flip-flop of each chain drove its north-edge pin
+over a long wire, and the models put the clock-to-output up to 42 ps too
+early. In r05 the buffer added at each scan output stands beside that
+flip-flop rather than at the pin, so the long wire remains
+(``scan_out[8]``: 78 ps of wire delay and 248 ps of slew at the pin at
+FF), and the models are up to 28 ps early. A buffer at each scan output
+pin would remove the error.

@@ -121,30 +121,36 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_WORK)/eco.sha $(FLOW_RESULTS)/6_final.gd
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
 
 # VIEWS
-# Each corner's timing model and parasitics come from a session that has
-# only that corner loaded, and each mode's model from that mode's
-# constraints, as sign-off declares them. The read-back then loads the
-# views as the die would and compares them with the block's own timing.
+# Each corner's timing models and parasitics come from sessions that have
+# only that corner loaded: one with the constraints as signed off, which
+# extracts and measures the port slews, then one for each mode, which
+# writes the mode's constraints and, for the modes in FLOW_VIEW_MODELS,
+# its model. The read-back then loads the views as the die would and
+# compares them with the block's own timing. A failed read-back removes
+# the GDS, so that the next make builds the views again.
 FLOW_VIEW_CORNERS = slow fast
 FLOW_VIEW_MODES = func shift
+FLOW_VIEW_MODELS = func
 FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
 FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
-FLOW_VIEW_THREADS ?= 8
+FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco \
+  VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODELS='$(FLOW_VIEW_MODELS)' VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
 $(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_ECO_RESULTS)/6_final.gds
 	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
 	for corner in $(FLOW_VIEW_CORNERS); do \
+	  $(FLOW_VIEW_RUN) CORNERS=$$corner VIEW_STEP=ports VIEW_MODE=func VIEW_SDC='$(FLOW_VIEW_SDC_func)' \
+	    RUN_LOG_NAME_STEM=7_views_ports_$$corner run || exit 1; \
 	  for mode in $(FLOW_VIEW_MODES); do \
 	    if [ $$mode = func ]; then sdc='$(FLOW_VIEW_SDC_func)'; else sdc='$(FLOW_VIEW_SDC_shift)'; fi; \
-	    $(FLOW_ORFS) NUM_CORES=$(FLOW_VIEW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco \
-	      CORNERS=$$corner VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODE=$$mode VIEW_MODES='$(FLOW_VIEW_MODES)' VIEW_SDC="$$sdc" \
-	      VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
+	    $(FLOW_VIEW_RUN) CORNERS=$$corner VIEW_STEP=model VIEW_MODE=$$mode VIEW_SDC="$$sdc" \
+	      RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
 	  done; \
 	done
-	$(FLOW_OPENROAD) -python -exit scripts/check_views.py --views $(FLOW_VIEWS) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' \
-	  --work $(FLOW_WORK)/views_check --threads $(FLOW_VIEW_THREADS)
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_VIEWS)/mpr.gds
+	$(or $(PYTHON_EXE),python3) scripts/check_views.py --views $(FLOW_VIEWS) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' --models '$(FLOW_VIEW_MODELS)' \
+	  --work $(FLOW_WORK)/views_check --threads $(CORES) || { rm -f $(FLOW_VIEWS)/mpr.gds; exit 1; }
 
 # CHECKS
 place-netlist: $(FLOW_RESULTS)/3_place.v
