@@ -140,8 +140,6 @@ dict for {index chain} $chains {
   lappend old_nets [[$buffer_input getNet] getName]
   $buffer_input disconnect
   $buffer_input connect $previous_net
-  set last [$block findInst [lindex [dict get $chain flops] end]]
-  $buffer setLocation {*}[$last getLocation]
 }
 set count [llength [$block getInsts]]
 foreach name [lsort -unique $old_nets] {

@@ -230,19 +230,20 @@ dict for {index chain} $chains {
   }
 
   # scan_out was tied low in the RTL: drop the tie and take the last QN.
-  # That QN also feeds logic, so the port gets a buffer of its own.
+  # That QN also feeds logic, so the port gets a buffer of its own, placed
+  # at the pin so that the wire to the die is short.
   set tied_net [$scan_out getNet]
   $scan_out disconnect
   if { $tied_net != "NULL" } {
     scan_remove_dead_drivers $tied_net
   }
-  set last [$block findInst [lindex [dict get $chain flops] end]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
   set port_net [odb::dbNet_create $block "scan_out_driver_$index"]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net
-  $buffer setLocation {*}[$last getLocation]
+  set pin [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [expr { min([$pin yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]) }]
   $buffer setPlacementStatus PLACED
 }
 global_connect

@@ -28,11 +28,11 @@ module mpr #(
 
   // RESET TREES
   logic       core_root_n;
-  logic [3:0] core_branch_n;      // stream, render (2), crossings
+  logic [4:0] core_branch_n;      // stream, render (3), crossings
   logic [1:0] apb_branch_n;       // register file, crossings
 
   mpr_reset_tree #(
-    .BRANCHES (4)
+    .BRANCHES (5)
   ) u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
@@ -98,7 +98,7 @@ module mpr #(
   ) u_render (
     .clk          (clk),
     .scan_en      (scan_en),
-    .rst_n        (core_branch_n[2:1]),
+    .rst_n        (core_branch_n[3:1]),
     .stream_cycle (stream_cycle),
     .prm_wr_en    (prm_wr_en),
     .prm_wr_addr  (prm_wr_addr),
@@ -158,7 +158,7 @@ module mpr #(
     .pclk              (pclk),
     .apb_rst_n         (apb_branch_n[1]),
     .clk               (clk),
-    .core_rst_n        (core_branch_n[3]),
+    .core_rst_n        (core_branch_n[4]),
     .lane_en           (lane_en),
     .scale             (scale),
     .config_write      (config_write),

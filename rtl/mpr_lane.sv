@@ -210,7 +210,9 @@ module mpr_lane (
     logic [10:0]                middle8_q;        // g[11:6] v[4:0]
     logic [10:0]                upper8_q;         // g[5:0] v[9:5]
     logic [10:0]                high8_q;          // g[11:6] v[9:5]
+    logic [21:0]                product8;
     logic [21:0]                product9_q;
+    (* keep *) logic [1:0]      sign9_q;          // product sign for bits 25:22 and 28:26
     logic [28:0]                product;
     logic [28:0]                total;
     logic [28:0]                sum10_q;
@@ -239,19 +241,18 @@ module mpr_lane (
     end
 
     // edge 9: product; an inactive slot adds zero
+    assign product8 = active8_q[half] ? {11'd0, low8_q} + {5'd0, middle8_q, 6'd0} + {{6{upper8_q[10]}}, upper8_q, 5'd0} + {high8_q, 11'd0} : 22'd0;
+
     always_ff @(posedge lane_clk) begin
-      if (active8_q[half]) begin
-        product9_q <= {11'd0, low8_q} + {5'd0, middle8_q, 6'd0} + {{6{upper8_q[10]}}, upper8_q, 5'd0} + {high8_q, 11'd0};
-      end else begin
-        product9_q <= '0;
-      end
+      product9_q <= product8;
+      sign9_q    <= {2{product8[21]}};
     end
 
     // edge 10: accumulate; the slot-0 flag loads the first product instead of adding it
     // The sum is reset, so that no unknown value is held in the loop. The
     // slot-0 load alone leaves it unknown in gate-level simulation, where the
     // adder's mapped logic passes X through terms that cancel in hardware.
-    assign product = {{7{product9_q[21]}}, product9_q};
+    assign product = {{3{sign9_q[1]}}, {4{sign9_q[0]}}, product9_q};
     assign total   = sum10_q + product;
 
     for (genvar k = 0; k < 29; k++) begin : g_sum

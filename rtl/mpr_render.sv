@@ -4,7 +4,7 @@ module mpr_render #(
 ) (
   input  logic                clk,
   input  logic                scan_en,        // clock gate test enable
-  input  logic [1:0]          rst_n,          // middle-level reset branches
+  input  logic [2:0]          rst_n,          // middle-level reset branches: render, north and south lanes
   // stream
   output logic [6:0]          stream_cycle,   // frame cycle, 99 during reset
   input  logic                prm_wr_en,      // frame cycles 96 to 99 only
@@ -227,7 +227,7 @@ module mpr_render #(
     mpr_lane u_lane (
       .clk          (clk),
       .scan_en      (scan_en),
-      .reset_branch (rst_n[1]),
+      .reset_branch (rst_n[1 + 2 * lane / LANES]),
       .delay        (lane_delay[lane]),
       .gain         (lane_gain[lane]),
       .code_sum     (lane_code[lane]),
