@@ -407,3 +407,11 @@ as ECOs on the frozen database, with the RTL change as a patch under
        frame 0 and an X saturation status read after reset. The
        accumulator started unknown, and the mapped adder logic kept the X
        through the slot-0 load (terms of the form ``a AND NOT a``).
+   * - 5c44dee
+     - Each lane half registers its product's sign twice more, for the
+       sign extension into the accumulator, and the lanes take their reset
+       from two middle-level branches (lanes 0 to 3 and lanes 4 to 7)
+       instead of one.
+     - After b39d148 the fanout script found the product's sign register
+       driving 35 to 38 loads and the lanes' reset branch 32, which its
+       scan input takes to 33, over the specification's 32.
