@@ -60,15 +60,15 @@ those views are typical only.
      - 64,135
      - 15,548
    * - r05 supply mesh
-     - 675984c
-     - ECO stage, stopped
-     - +31.4 (final report)
+     - 675984c (made again at 9b6bd41)
+     - sign-off (ECO stage, GDS): SIGNOFF PASS, netlist four-state run failed
+     - +31.5 (sign-off)
      - 0
-     - -8.2 (final report, before the ECO)
+     - +1.6 (sign-off)
      - 0
-     - 0 (before the ECO)
-     -
-     -
+     - 0
+     - 64,004
+     - 8,473
 
 Records
 -------
@@ -82,4 +82,4 @@ Records
    r05-supply-mesh
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r04.
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r05.

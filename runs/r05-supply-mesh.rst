@@ -42,21 +42,75 @@ Figures so far
      - 11,913
      - 11,753
 
-The ECO stage started on 28 nets with hold misses (router passes: 122,
-108 violations). The run was stopped during that stage, so it has no full
-sign-off result.
+Completion
+----------
 
-The two fixed items were judged on the routed layout before the ECO stage
-(``base/6_final``), which the ECO changes only by hold buffers and the
-28 nets that they touch:
+The run was stopped in its ECO stage in an earlier session and made again
+from an empty build folder at commit 9b6bd41, whose flow is that of
+675984c (the commit adds only the outline goal to the locked limits). At
+the same thread count it repeated every figure above. The ECO stage found
+28 nets with hold misses and routed them again without violations
+(router passes: 122, 108, 105, 0).
+
+``make signoff SIGNOFF_ARGS=--record``:
 
 .. code-block:: text
 
-   signoff run signoff/mpr.toml --only ir,electrical -D layout=base/6_final
-   ir pass drop/VDD 2.4944 % (at most 3), 17.5 mV at clkbuf_3_0_0_u_render/g_lane[0].u_lane/lane_clk (57.24, 142.29)
-   ir pass drop/VSS 2.5151 % (at most 3), 17.6 mV at u_render/u_state_b_lo/u_macro (47.24, 30.576)
-   electrical pass port_buffers 0 ports meet logic with no buffer or pad between
+   PASS  slack        36 of 36 items passed, 251 s
+   PASS  clocks       16 of 16 items passed, 1026 s
+   PASS  ir           2 of 2 items passed, 1131 s
+   PASS  drc          3 of 3 items passed, 1374 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS mpr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-Their pending rows were removed. The next
-``make signoff`` starts again from the ECO stage if the build folder
-survives, and from the floorplan otherwise.
+``lock`` was not applicable because the run was made outside the
+project's usual folder, where the locked copy is not at hand; the limits
+file in the commit is the locked one. The own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - ``check_fanout.py``, final netlist
+     - pass, 32 loads at most
+   * - ``check_vt.py``
+     - pass, SLVT 0.6% of 64,004 cells
+   * - ``check_floorplan.py``
+     - pass
+   * - ``check_latency.py``
+     - pass, 14 cycles in netlist and RTL
+   * - ``check_scan_shift.py``
+     - pass, all ten chains
+   * - ``check_xprop.py``, RTL
+     - pass
+   * - ``check_xprop.py``, final netlist
+     - fail: ``smp_data`` unknown with ``smp_valid`` at 160 ns, and a SAT read unknown at 235 ns (the accumulator's gate-level pessimism, fixed in the RTL of b39d148)
+   * - ``check_clock_tree.py``
+     - pass against the budgets of that commit (450 ps, 100 ps): insertion 287.2 to 372.1 ps, skew 84.9 ps at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (r05, eco/6_final)
+     - Value
+   * - setup slack, worst of both modes and three corners
+     - +31.5 ps (SS)
+   * - hold slack
+     - +1.6 ps (FF)
+   * - clock skew, port registers from the mean
+     - 84.9 ps, 41.2 ps
+   * - clock slew at TT
+     - 55.5 ps
+   * - static IR drop
+     - 2.52% (VSS, 17.6 mV)
+   * - power at TT on the workload
+     - 84.1 mW, of it 44.6 mW in the SRAMs (estimate)
+   * - placed cells, cell area
+     - 64,004, 8,472.5 um2
+   * - router violations, DRC violations
+     - 0, 0
+
+So the command signed off r05, but the project's own scripts did not: the
+netlist four-state run failed as in r04. r05 is the safety net that later
+runs are compared with.
