@@ -81,13 +81,45 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
+# A net needs new wires when its pins or their cells changed. The nets of
+# every cell within eco_halo of a new or resized cell are routed again too,
+# because a new neighbour can leave an old pin without a legal access point
+# (DRT-1231 on a net that the repair did not touch, run r06).
+set dbu [$block getDbUnitsPerMicron]
+set eco_halo [expr {2 * $dbu}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $eco_halo}] [expr {[$box yMin] - $eco_halo}] \
+      [expr {[$box xMax] + $eco_halo}] [expr {[$box yMax] + $eco_halo}]]
+  }
+}
+set near [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial]} {
+          dict set near [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![info exists signature($name)] || $signature($name) ne [::net_signature $net]} {
+  if {![info exists signature($name)] || $signature($name) ne [::net_signature $net] || [dict exists $near $name]} {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
@@ -95,11 +127,22 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: $changed nets to route again"
+puts "eco: [llength $boxes] new or resized cells, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTING AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+# Should the router still find a pin without access, every signal wire is
+# removed and the block is routed again on its global routes.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+if {[catch {detailed_route {*}$route_arguments} message]} {
+  puts "eco: detailed routing stopped ($message), every signal wire is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_arguments
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
