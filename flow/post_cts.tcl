@@ -72,18 +72,20 @@ detailed_placement
 source $::env(MPR_ROOT)/constraints/mpr.sdc
 estimate_parasitics -placement
 
+# SCAN ORDER BY LEAF
+# The chains are ordered first, so that the port register clocks below
+# see the flip-flops that now start and end each chain. The new scan nets
+# are buffered before hold is repaired on them.
+source $::env(MPR_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement
+
 # PORT REGISTER CLOCKS
 # A second round sees the leaves with the registers that the first added.
 source $::env(MPR_ROOT)/flow/port_clocks.tcl
 estimate_parasitics -placement
 source $::env(MPR_ROOT)/flow/port_clocks.tcl
-estimate_parasitics -placement
-
-# SCAN ORDER BY LEAF
-# The new scan nets are buffered before hold is repaired on them.
-source $::env(MPR_ROOT)/flow/scan_order.tcl
-estimate_parasitics -placement
-repair_design_helper
 estimate_parasitics -placement
 
 # TIMING REPAIR
