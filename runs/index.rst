@@ -69,6 +69,36 @@ those views are typical only.
      - 0
      - 64,004
      - 8,473
+   * - r06 clock tree
+     - 68d314a
+     - final report; ECO stage stopped (DRT-1231); sign-off of the layout before the ECO: SIGNOFF FAIL
+     - +45.9 (sign-off)
+     - 0
+     - -4.4 (sign-off, before the ECO)
+     - 0
+     - 0
+     - 55,972
+     - 7,974
+   * - r07 fanout fix
+     - 1aefc3f
+     - detailed routing, stopped
+     - +12.9 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     -
+     -
+     -
+   * - r08 chain ends
+     - 3c561fe
+     - started at the session's end
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -80,6 +110,7 @@ Records
    r03-first-route
    r04-first-full-pass
    r05-supply-mesh
+   r06-clock-tree
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
 recorded (``make signoff SIGNOFF_ARGS=--record``), from run r05.

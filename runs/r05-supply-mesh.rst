@@ -73,7 +73,7 @@ file in the commit is the locked one. The own scripts:
    * - Own check
      - Result
    * - ``check_fanout.py``, final netlist
-     - pass, 32 loads at most
+     - pass, 31 loads at most
    * - ``check_vt.py``
      - pass, SLVT 0.6% of 64,004 cells
    * - ``check_floorplan.py``
