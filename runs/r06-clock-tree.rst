@@ -207,9 +207,12 @@ Own scripts on the routed netlist before the ECO stage:
      - pass, SLVT 0.6%
    * - ``check_clock_tree.py``
      - fail, skew 85.1 ps at SS against 50 ps (insertion 293.3 to 378.4 ps)
+   * - ``check_latency.py``
+     - pass, 14 cycles in netlist and RTL
+   * - ``check_scan_shift.py``, with ``4_chains.json``
+     - pass, every chain shifts its pattern through
 
-The latency and scan-shift scripts were started on the same netlist and
-did not finish before the session's end.
+``check_floorplan.py`` was not run on r06's routed layout.
 
 The clock tree's skew came back after routing. With extracted parasitics
 (late arrival at SS) the registers spread from 313 to 404 ps: the earliest
