@@ -42,9 +42,10 @@ proc ::leaf_arrival {net} {
 
 # UNITS BY LEAF
 # A synchroniser's first stage stays directly ahead of its second stage.
-set first_stage {(^|[/.])stage1(\[[0-9]+\])?$}
+set first_stage {(^|[/.])stage1(\[[0-9]+\])?(\$|$)}
 set chains [dict create]
 set before [dict create]
+set pairs 0
 foreach chain [dict get $description chains] {
   set index [dict get $chain chain]
   set flops [lmap name [dict get $chain flops] { string map {[ \\[ ] \\]} $name }]
@@ -60,6 +61,7 @@ foreach chain [dict get $description chains] {
     if {[regexp $first_stage [string map {\\[ [ \\] ]} $name]]} {
       incr position
       lappend members [lindex $flops $position]
+      incr pairs
     }
     set net [[$inst findITerm CLK] getNet]
     dict lappend leaves [$net getName] [list {*}[$inst getLocation] $members]
@@ -112,6 +114,9 @@ foreach chain [dict get $description chains] {
   dict set chains $index [dict create clock [dict get $chain clock] flops $order]
 }
 unset_case_analysis [get_ports scan_en]
+if {$pairs == 0} {
+  error "scan_order: no synchroniser first stages (stage1) found"
+}
 
 # RESTITCH
 # Scan inputs move to their new source. Repair buffers that served only
@@ -156,4 +161,4 @@ puts "scan_order: before, by location"
 scan_report_chains $block $before
 puts "scan_order: after, by leaf arrival"
 scan_report_chains $block $chains
-puts "scan_order: [dict size $::scan_leaf_arrival] leaf nets, $removed repair buffers left without loads removed"
+puts "scan_order: [dict size $::scan_leaf_arrival] leaf nets, $pairs synchroniser pairs kept together, $removed repair buffers left without loads removed"

@@ -212,7 +212,18 @@ Own scripts on the routed netlist before the ECO stage:
    * - ``check_scan_shift.py``, with ``4_chains.json``
      - pass, every chain shifts its pattern through
 
-``check_floorplan.py`` was not run on r06's routed layout.
+``check_floorplan.py`` on the routed layout failed on chains 0 and 1:
+
+.. code-block:: text
+
+   FAIL chain 0: 122 flip-flops on pclk, 122 inversions, first stage u_cdc/u_ack_sync/stage1$_DFF_P_ not followed by its second stage (expected pclk, at most 1050)
+   FAIL chain 1: 939 flip-flops on clk, 939 inversions, first stage u_cdc/u_status_sync/stage1$_DFF_P_ not followed by its second stage (expected clk, at most 1050)
+
+``flow/scan_order.tcl`` matched a synchroniser's first stage only at the
+end of its name, but synthesis appends ``$_DFF_P_``, so the pairs were not
+kept together. The pattern now takes the suffix as
+``flow/scan_stitch.tcl`` does, and the script stops when it finds no pair.
+Sign-off's crossings check passed, since no chain ends on a first stage.
 
 The clock tree's skew came back after routing. With extracted parasitics
 (late arrival at SS) the registers spread from 313 to 404 ps: the earliest

@@ -45,7 +45,7 @@ because those views are typical only.
 | Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 85.1 ps, insertion 293.3 to 378.4 ps | 84.9 ps | open |
 | Static IR drop | 3% per rail | 2.50% (estimate: SRAM powers assumed) | 2.52% | met |
 | Four-state run after reset | no control output unknown | RTL and final netlist pass | netlist failed | met |
-| Scan | full scan, about 1,000 flip-flops a chain | 10 chains (122 on `pclk`, 937 to 938 on `clk`), shift simulated through all | same | met |
+| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 937 to 939 on `clk`), shift simulated through all; the reordering split two synchroniser pairs (fixed, not yet run) | pass | open |
 | DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | same | met |
 | Mutants, coverage | survivors answered | 29 of 30 and 19 of 20 caught, 100% lines and branches | same | met |
 | Sign-off | `signoff` PASS and every own script | SIGNOFF FAIL (hold before ECO, port skew, record) | SIGNOFF PASS, netlist four-state run failed | open |
@@ -68,8 +68,9 @@ Open, each in `signoff/pending` with its figure: hold after the ECO stage
 beside every new cell), port skew at a chain end (3c561fe), the register
 fanout (5c44dee), the clock tree's skew of 85 ps against the clock plan's
 50 ps (the balancing reached 35 ps on placement estimates; the routed
-spread is not yet traced), and the views read-back on the scan outputs
-(5c44dee). A full run of the commit that carries all these fixes has not
+spread is not yet traced), the views read-back on the scan outputs
+(5c44dee), and two synchroniser pairs that the chain reordering split
+(fixed in `flow/scan_order.tcl`). A full run of the commit that carries all these fixes has not
 been made. Release 1.0 has not been made.
 
 ## Use
