@@ -90,7 +90,7 @@ those views are typical only.
      -
      -
    * - r08 chain ends
-     - 3c561fe
+     - d5adec6
      - started at the session's end
      -
      -

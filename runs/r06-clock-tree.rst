@@ -223,6 +223,8 @@ Own scripts on the routed netlist before the ECO stage:
 end of its name, but synthesis appends ``$_DFF_P_``, so the pairs were not
 kept together. The pattern now takes the suffix as
 ``flow/scan_stitch.tcl`` does, and the script stops when it finds no pair.
+A trial of the tree stage on 4 threads then kept all 5 pairs, and
+``check_floorplan.py`` passed on its database with ``4_chains.json``.
 Sign-off's crossings check passed, since no chain ends on a first stage.
 
 The clock tree's skew came back after routing. With extracted parasitics
@@ -268,5 +270,5 @@ routed layout as an ECO step.
 Not run: the views of r06 were not built, since its ECO stage did not
 finish. Run r07 (commit 1aefc3f, with the fanout fix) was stopped in
 detailed routing when r06 showed the chain-end port skew, and run r08
-(commit 3c561fe) was started from an empty build folder near the end of
-the session.
+(commit d5adec6, with the chain-end and synchroniser-pair fixes) was
+started from an empty build folder near the end of the session.
