@@ -91,10 +91,10 @@ those views are typical only.
      -
    * - r08 chain ends
      - d5adec6
-     - started at the session's end
-     -
-     -
-     -
+     - global routing, stopped at the session's end
+     - +17.2 (clock tree stage)
+     - 0
+     - +2.4 (clock tree stage)
      -
      -
      -
