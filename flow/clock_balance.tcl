@@ -1,17 +1,47 @@
 # CLOCK ARRIVALS BALANCED BY GROUP
 # The tree builder balances the leaves below each clock gate well, but not
 # the arrivals at the gates themselves: the gates of one lane were clocked
-# 240 to 360 ps after the port. Each group of registers (those below one
-# clock gate, or on one ungated leaf net) is measured here, and a group
-# that is early gets buffers ahead of its gate or leaf buffer until its mean
-# arrival is within balance_tolerance of the latest group's. The tolerance
-# is half of one buffer's delay, so that a buffer never overshoots further.
-set block [ord::get_db_block]
-set balance_tolerance 12.0         ;# ps
-set balance_rounds 10
-set balance_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# 240 to 360 ps after the port. Each group of clock sinks (the flip-flops
+# below one clock gate or on one ungated leaf net, or an SRAM clock pin
+# behind its own buffer) is measured, and a group that is early gets
+# buffers ahead of its gate or buffer until its mean arrival is within
+# balance_tolerance of the latest group's. The tolerance is half of one
+# buffer's delay, so that a buffer never overshoots further.
+#
+# ::clock_balance runs twice: on placement estimates once the tree is
+# built (flow/post_cts.tcl), and again on the global routes
+# (flow/post_global_route.tcl). The second round is needed because the
+# placement estimates misjudge the groups against each other: in run r06
+# the groups stood within 12 ps of each other after the tree stage, but
+# 91 ps apart on the routed layout, and the global routes had already
+# shown that spread (96 ps, the same early and late groups).
+# The file only defines; flow/pre_cts.tcl sources it, and the hooks that
+# balance call ::clock_balance. Hooks are sourced inside a procedure, so
+# every shared name is global.
+set ::balance_tolerance 12.0       ;# ps
+set ::balance_rounds 10
+set ::balance_cell BUFx2_ASAP7_75t_L
 
-# ::ungated_from_clk comes from flow/pre_cts.tcl.
+# Whether a net reaches the clk port through buffers only
+proc ::ungated_from_clk {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 
 # flip-flops below a net, through buffers
 proc ::flops_below {net} {
@@ -35,91 +65,129 @@ proc ::flops_below {net} {
   return $flops
 }
 
-# GROUPS
-# A group is entered at one input pin: a clock gate's CLK, or the A pin of
-# an ungated leaf buffer whose loads are all flip-flops.
-set_case_analysis 0 [get_ports scan_en]
-set groups {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    if {[::ungated_from_clk [[$inst findITerm CLK] getNet]]} {
-      lappend groups [list [$inst findITerm CLK] [::flops_below [[$inst findITerm GCLK] getNet]]]
-    }
-  } elseif {[string match BUF* $master]} {
-    set output [[$inst findITerm Y] getNet]
-    if {$output == "NULL" || ![::ungated_from_clk $output]} {
-      continue
-    }
-    set flops {}
-    set others 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend flops [$iterm getInst]
-      } else {
-        incr others
-      }
-    }
-    if {[llength $flops] > 0 && $others == 0} {
-      lappend groups [list [$inst findITerm A] $flops]
-    }
-  }
+# The tree builder hangs dummy loads (clkload*, inverters with an open
+# output) on leaf nets to even them out; they are no sinks.
+proc ::dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output != "NULL" && [$output getNet] == "NULL"}]
 }
 
-proc ::group_arrival {flops} {
-  set total 0.0
-  foreach flop $flops {
-    set total [expr {$total + [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise]}]
+# GROUPS
+# A group is entered at one input pin: a clock gate's CLK, or the A pin of
+# an ungated buffer whose loads are all flip-flops or all SRAM clock pins.
+# Each group is a list of that pin and the names of its sinks' clock pins.
+proc ::clock_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[::ungated_from_clk [[$inst findITerm CLK] getNet]]} {
+        set sinks [lmap flop [::flops_below [[$inst findITerm GCLK] getNet]] { string cat [$flop getName] /CLK }]
+        if {[llength $sinks] > 0} {
+          lappend groups [list [$inst findITerm CLK] $sinks]
+        }
+      }
+    } elseif {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output == "NULL" || ![::ungated_from_clk $output]} {
+        continue
+      }
+      set flops {}
+      set macros {}
+      set others 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[::dummy_load $load]} {
+          continue
+        }
+        if {[string match SDFH* [[$load getMaster] getName]]} {
+          lappend flops "[$load getName]/CLK"
+        } elseif {[[$load getMaster] isBlock]} {
+          lappend macros "[$load getName]/[[$iterm getMTerm] getName]"
+        } else {
+          incr others
+        }
+      }
+      if {$others == 0 && [llength $flops] > 0 && [llength $macros] == 0} {
+        lappend groups [list [$inst findITerm A] $flops]
+      } elseif {$others == 0 && [llength $macros] > 0 && [llength $flops] == 0} {
+        lappend groups [list [$inst findITerm A] $macros]
+      }
+    }
   }
-  return [expr {$total / [llength $flops]}]
+  return $groups
+}
+
+proc ::group_arrival {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [get_property [sta::find_pin $sink] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks]}]
 }
 
 proc ::balance_report {label groups} {
   set means [lmap group $groups { ::group_arrival [lindex $group 1] }]
   set arrivals {}
   foreach group $groups {
-    foreach flop [lindex $group 1] {
-      lappend arrivals [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise]
+    foreach sink [lindex $group 1] {
+      lappend arrivals [get_property [sta::find_pin $sink] arrival_max_rise]
     }
   }
-  puts [format "clock_balance: %s, %d groups, group means %.1f to %.1f ps, flip-flops %.1f to %.1f ps" $label \
+  puts [format "clock_balance: %s, %d groups, group means %.1f to %.1f ps, sinks %.1f to %.1f ps" $label \
     [llength $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   return [tcl::mathfunc::max {*}$means]
 }
 
-# BALANCE
-set target [::balance_report "before" $groups]
-set added 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set inserted 0
-  foreach group $groups {
-    lassign $group pin flops
-    if {[::group_arrival $flops] >= $target - $balance_tolerance} {
-      continue
-    }
-    set inst [$pin getInst]
-    set upstream [$pin getNet]
-    set buffer [odb::dbInst_create $block $balance_cell "clock_balance_$added"]
-    set net [odb::dbNet_create $block "clock_balance_net_$added"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    incr added
-    incr inserted
-  }
-  if {$inserted == 0} {
-    break
-  }
-  estimate_parasitics -placement
+# One buffer ahead of a group's entry pin, beside its cell. The resizer
+# inserts it, so that the parasitics estimator sees the change (cells made
+# directly in the database left it inconsistent on the global routes,
+# EST-0104 in the next repair).
+proc ::balance_buffer {pin name} {
+  set inst [$pin getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::balance_cell \
+    -load_pins [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
 }
-global_connect
-::balance_report "after $added buffers in $round rounds" $groups
-unset_case_analysis [get_ports scan_en]
+
+# BALANCE
+# prefix names the new cells and nets; before and after are run around
+# each round's insertions (after must bring the parasitics up to date).
+proc ::clock_balance {label prefix before after} {
+  set_case_analysis 0 [get_ports scan_en]
+  set groups [::clock_groups]
+  set target [::balance_report "$label, before" $groups]
+  set added 0
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    # The target stays that of the first measurement: taken again each
+    # round, it chased the buffers' overshoot upwards (2,091 buffers and
+    # 76 ps more insertion in a trial on run r08's tree).
+    set means [lmap group $groups { ::group_arrival [lindex $group 1] }]
+    set early {}
+    foreach group $groups mean $means {
+      if {$mean < $target - $::balance_tolerance} {
+        lappend early [lindex $group 0]
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    uplevel #0 $before
+    foreach pin $early {
+      ::balance_buffer $pin "${prefix}_$added"
+      incr added
+    }
+    uplevel #0 $after
+  }
+  ::balance_report "$label, after $added buffers in $round rounds" $groups
+  unset_case_analysis [get_ports scan_en]
+  return $added
+}

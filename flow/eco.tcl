@@ -21,7 +21,43 @@ set hold [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $electrical]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+# CLOCK GROUPS ON THE EXTRACTED LAYOUT
+# The global routes judge wires up to a third slower than extraction and
+# cells a tenth slower (run r06), so the groups balanced there still
+# differ. A group whose mean arrival at the slow corner is more than the
+# tolerance before the latest group's gets a chain of buffers ahead of its
+# gate or buffer, its length taken from the shortfall and the extracted
+# delays of a BUFx2: about 15 ps for the first ahead of a gate or BUFx12,
+# about 20 ps for each further one (run r06's extracted chains; trials on
+# run r08's tree). The chains go in at once: the timer has no parasitics
+# for the new nets and times them short until the final report extracts
+# them.
+source $::env(MPR_ROOT)/flow/clock_balance.tcl
+set balance_first 15.0             ;# ps
+set balance_step 20.0              ;# ps
+set_case_analysis 0 [get_ports scan_en]
+set clock_groups [::clock_groups]
+set group_means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
+set latest [tcl::mathfunc::max {*}$group_means]
+set balance {}
+set balance_buffers 0
+foreach group $clock_groups mean $group_means {
+  set shortfall [expr {$latest - $mean}]
+  set count 0
+  while {$shortfall > $::balance_tolerance} {
+    set shortfall [expr {$shortfall - ($count == 0 ? $balance_first : $balance_step)}]
+    incr count
+  }
+  if {$count > 0} {
+    lappend balance [list [lindex $group 0] $count]
+    incr balance_buffers $count
+  }
+}
+unset_case_analysis [get_ports scan_en]
+puts [format "eco: clock groups %.1f to %.1f ps, %d groups early by more than %.0f ps, %d buffers" \
+  [tcl::mathfunc::min {*}$group_means] $latest [llength $balance] $::balance_tolerance $balance_buffers]
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $balance] == 0} {
   puts "eco: nothing to repair, the routed block is passed on unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -57,6 +93,30 @@ source $::env(FASTROUTE_TCL)
 source $::env(MPR_ROOT)/flow/pre_global_route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+set cell [[ord::get_db] findMaster $::balance_cell]
+set added 0
+foreach item $balance {
+  lassign $item pin count
+  set inst [$pin getInst]
+  for {set i 0} {$i < $count} {incr i} {
+    set upstream [$pin getNet]
+    set buffer [odb::dbInst_create $block $cell "clock_balance_eco_$added"]
+    set net [odb::dbNet_create $block "clock_balance_eco_net_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+if {$added > 0} {
+  set_case_analysis 0 [get_ports scan_en]
+  ::balance_report "eco, $added buffers, new nets unextracted" $clock_groups
+  unset_case_analysis [get_ports scan_en]
+}
 if {$electrical > 0} {
   repair_design_helper
 }

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source $::env(MPR_ROOT)/constraints/mpr.sdc
 estimate_parasitics -placement
-source $::env(MPR_ROOT)/flow/clock_balance.tcl
+::clock_balance "tree stage" clock_balance {} {estimate_parasitics -placement}
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven from

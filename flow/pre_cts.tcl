@@ -19,26 +19,8 @@ set_wire_rc -clock -layer M5
 # well ahead of the flip-flops. Their clock pins are taken off the net
 # here and hung on the register tree by flow/post_cts.tcl.
 
-# Whether a net reaches the clk port through buffers only
-proc ::ungated_from_clk {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} {
-        return 1
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
+# ::ungated_from_clk and the group balancing of flow/post_cts.tcl
+source $::env(MPR_ROOT)/flow/clock_balance.tcl
 
 set ::sram_clock_pins {}
 foreach instance [$block getInsts] {

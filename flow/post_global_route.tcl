@@ -1,0 +1,27 @@
+# CLOCK BALANCE ON THE GLOBAL ROUTES
+# The groups are balanced again on the global routes' parasitics (see
+# flow/clock_balance.tcl). Each round's buffers are legalised and routed
+# incrementally before the next round measures.
+source $::env(MPR_ROOT)/flow/clock_balance.tcl
+set added [::clock_balance "global routes" clock_balance_grt \
+  {global_route -start_incremental} \
+  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}]
+
+# PORT BUDGETS AND TIMING REPAIR
+# The mean clock arrival moved, so the constraints are read again, and
+# hold and setup are repaired on the balanced tree, in the order of the
+# stock stage (repair inside an incremental session stops with EST-0104).
+if {$added > 0} {
+  set ::clock_tree_built 1
+  source $::env(MPR_ROOT)/constraints/mpr.sdc
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
+# REPORT
+source $::env(MPR_ROOT)/flow/report_timing.tcl
