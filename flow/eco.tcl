@@ -141,35 +141,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
-# A net needs new wires when its pins or their cells changed. The nets of
-# every cell within eco_halo of a new or resized cell are routed again too,
-# because a new neighbour can leave an old pin without a legal access point
-# (DRT-1231 on a net that the repair did not touch, run r06).
-set dbu [$block getDbUnitsPerMicron]
-set eco_halo [expr {2 * $dbu}]
-set boxes {}
+# A net needs new wires when its pins or their cells changed. Run r06's
+# ECO stage routed only those and stopped with DRT-1231 (a pin without an
+# access point) on a net that the repair had not touched. Routing again the
+# nets of every cell within 2 um of a change did not prevent it (run r09:
+# 583 changed cells took 30,695 nets, and the router stopped with DRT-1231
+# 53 minutes in), so only the changed nets are routed here, and a pin that
+# the router reports without access is handled below.
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $eco_halo}] [expr {[$box yMin] - $eco_halo}] \
-      [expr {[$box xMax] + $eco_halo}] [expr {[$box yMax] + $eco_halo}]]
-  }
-}
-set near [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && ![$net isSpecial]} {
-          dict set near [$net getName] 1
-        }
-      }
-      break
-    }
+    incr changed_cells
   }
 }
 
@@ -179,7 +162,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![info exists signature($name)] || $signature($name) ne [::net_signature $net] || [dict exists $near $name]} {
+  if {![info exists signature($name)] || $signature($name) ne [::net_signature $net]} {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
@@ -187,14 +170,63 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: [llength $boxes] new or resized cells, $changed nets to route again"
+puts "eco: $changed_cells new or resized cells, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTING AND FILL
-# Should the router still find a pin without access, every signal wire is
-# removed and the block is routed again on its global routes.
+# Should the router stop on a pin without access (DRT-1231), the nets of
+# every cell that it names lose their wires and routing runs again, as
+# the sign-off command's notes on ECOs advise, up to route_retries times.
+# The pins are read from this stage's log. Only when no pin is named, or
+# the retries are spent, is every signal wire removed and the block routed
+# again on its global routes.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-if {[catch {detailed_route {*}$route_arguments} message]} {
+set route_log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log]
+set route_retries 3
+
+# pins that DRT-1231 names in the log after offset
+proc ::pins_without_access {log offset} {
+  if {![file exists $log]} {
+    return {}
+  }
+  set stream [open $log]
+  seek $stream $offset
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+for {set attempt 0} {1} {incr attempt} {
+  set offset [expr {[file exists $route_log] ? [file size $route_log] : 0}]
+  if {![catch {detailed_route {*}$route_arguments} message]} {
+    break
+  }
+  set pins [::pins_without_access $route_log $offset]
+  set cells {}
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst != "NULL"} {
+      lappend cells $inst
+    }
+  }
+  if {$attempt < $route_retries && [llength $cells] > 0} {
+    set nets 0
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+    }
+    puts "eco: detailed routing stopped ($message) on [llength $pins] pins, $nets nets of their cells are routed again"
+    continue
+  }
   puts "eco: detailed routing stopped ($message), every signal wire is routed again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
@@ -202,6 +234,7 @@ if {[catch {detailed_route {*}$route_arguments} message]} {
     }
   }
   detailed_route {*}$route_arguments
+  break
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
