@@ -91,14 +91,24 @@ those views are typical only.
      -
    * - r08 chain ends
      - d5adec6
-     - global routing, stopped at the session's end
-     - +17.2 (clock tree stage)
+     - ECO stage, stopped (memory for r09)
+     - +29.6 (final report, extracted)
      - 0
-     - +2.4 (clock tree stage)
+     - -3.8 (final report, extracted)
+     - 0
+     - 0 (detailed routing)
      -
      -
-     -
-     -
+   * - r09 tree rebalanced
+     - 790957a
+     - ECO stage, full reroute after DRT-1231, stopped at the session's end; sign-off of the layout before the ECO stage
+     - +49.4 (sign-off, before the ECO)
+     - 0
+     - -9.2 (sign-off, before the ECO)
+     - 0
+     - 0
+     - 57,788
+     - 8,121
 
 Records
 -------
@@ -111,6 +121,9 @@ Records
    r04-first-full-pass
    r05-supply-mesh
    r06-clock-tree
+   r07-fanout-fix
+   r08-chain-ends
+   r09-tree-rebalanced
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
 recorded (``make signoff SIGNOFF_ARGS=--record``), from run r05.

@@ -9,46 +9,51 @@ ASAP7 hard macro at 1.0 GHz with nine SRAM macros, 141.696 x 196.560 um.
 
 ![Block layout by unit](doc/images/mpr_layout.png)
 
-Run r06 (commit 68d314a), routed, before its ECO stage. The nine SRAMs
-stand in three columns on the west side, toward the parameter stream. The
-eight lanes fill the east side, north to south, beside their output pins.
-Each lane's first pipeline stages sit in the west next to the sequencer,
-which is why the lane colours also appear there. Clock-tree and repair
-buffers are grey, and the supply straps are not drawn.
+Run r09 (commit 790957a), routed, before its ECO stage, drawn by
+`flow/layout_image.py`. The nine SRAMs stand in three columns on the west
+side, toward the parameter stream. The eight lanes fill the east side,
+north to south, beside their output pins. Each lane's first pipeline
+stages sit in the west next to the sequencer, which is why the lane
+colours also appear there. Clock-tree and repair buffers are grey, and
+the supply straps are not drawn.
 
 ## Targets and results
 
-The block is not signed off. The figures come from run r06 (commit
-68d314a), the full sign-off run of its routed layout before the ECO stage,
-whose verdict was SIGNOFF FAIL on hold (before the ECO), port skew and the
-run record. The ECO stage of r06 stopped with a router error and was not
-completed. Run r05 (flow of commit 675984c, made at 9b6bd41) is the last
-layout that the command signed off (SIGNOFF PASS); its RTL still failed the
-netlist four-state run. Figures that rest on the SRAM views are estimates,
-because those views are typical only.
+The block is not signed off, and release 1.0 has not been made. The
+newest figures come from run r09 (commit 790957a, built from an empty
+build folder): its routed layout before the ECO stage was judged with
+`signoff run signoff/mpr.toml -D layout=base/6_final`, which gave SIGNOFF
+FAIL on hold, clock slew at TT and the run record (the record check
+compares with run r05's recorded figures, since this run was not
+recorded). r09's ECO stage stopped with a router error and its full
+reroute did not finish within the session. Run r05 (flow of commit
+675984c, made at 9b6bd41) is the last layout that the command signed off
+(SIGNOFF PASS); its RTL still failed the netlist four-state run. Figures
+that rest on the SRAM views are estimates, because those views are
+typical only.
 
-| Target | Specification | r06 (68d314a) | r05 (9b6bd41) | Status |
+| Target | Specification | r09 (790957a), before the ECO stage | r05 (9b6bd41) | Status |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +45.9 ps (`func`), +789.9 ps (`shift`) | +31.5 ps | met |
-| Hold at SS, TT and FF | met | -4.4 ps at FF on 7 endpoints, before the ECO stage | +1.6 ps after the ECO stage | open |
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +49.4 ps (`func`), +802.9 ps (`shift`) | +31.5 ps | met |
+| Hold at SS, TT and FF | met | -9.2 ps at SS (1 endpoint), -7.7 ps at FF (9 endpoints), before the ECO stage | +1.6 ps after the ECO stage | open |
 | Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | 100 | met |
-| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the netlist | 14 | met |
+| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the routed netlist | 14 | met |
 | Lanes | 7 to 9 | 8 | 8 | met |
-| Placed cells | about 50,000 | 55,972 (51,005 logic cells), 1,584 hold buffers | 64,004, 10,498 hold buffers | 12% over |
-| Cell area, power at TT on the workload | (reported) | 7,974.1 um2, 83.4 mW (44.5 mW SRAM, estimate) | 8,472.5 um2, 84.1 mW | - |
+| Placed cells | about 50,000 | 57,788 (51,345 logic cells), 1,828 hold buffers | 64,004, 10,498 hold buffers | 16% over |
+| Cell area, power at TT on the workload | (reported) | 8,121.0 um2, 85.0 mW (44.6 mW SRAM, estimate) | 8,472.5 um2, 84.1 mW | - |
 | Starting utilisation | 54% | 53.3% of the frozen core at synthesis | 53.1% | met |
 | Outline | 1.4 times as tall as wide, at most 27,900 um2 | die 141.696 x 196.560 um (27,851.8 um2), core 137.376 x 192.240 um | same | met |
-| SLVT share | at most 25% of cells | 0.6% | 0.6% | met |
-| Register fanout | at most 32 loads | 39 (product sign register, fixed in 5c44dee, not yet run) | 31 | open |
-| Port registers, clock arrival | within 50 ps of the mean | 50.55 ps at SS (a chain end, fixed in 3c561fe, not yet run) | 41.2 ps | open |
-| Clock slew at TT | at most 60 ps | 55.2 ps | 55.5 ps | met |
-| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 85.1 ps, insertion 293.3 to 378.4 ps | 84.9 ps | open |
-| Static IR drop | 3% per rail | 2.50% (estimate: SRAM powers assumed) | 2.52% | met |
-| Four-state run after reset | no control output unknown | RTL and final netlist pass | netlist failed | met |
-| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 937 to 939 on `clk`), shift simulated through all; the reordering split two synchroniser pairs (fixed, not yet run) | pass | open |
+| SLVT share | at most 25% of cells | 0.5% | 0.6% | met |
+| Register fanout | at most 32 loads | 32 | 31 | met |
+| Port registers, clock arrival | within 50 ps of the mean | 31.7 ps at SS | 41.2 ps | met |
+| Clock slew at TT | at most 60 ps | 65.1 ps on 4 pins of one leaf | 55.5 ps | open |
+| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 59.3 ps, insertion 361.0 to 420.3 ps | 84.9 ps | open |
+| Static IR drop | 3% per rail | VDD 2.37%, VSS 2.53% (estimate: SRAM powers assumed) | 2.52% | met |
+| Four-state run after reset | no control output unknown | RTL and routed netlist pass | netlist failed | met |
+| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 940 to 941 on `clk`), shift simulated through all, every pair kept | pass | met |
 | DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | same | met |
 | Mutants, coverage | survivors answered | 29 of 30 and 19 of 20 caught, 100% lines and branches | same | met |
-| Sign-off | `signoff` PASS and every own script | SIGNOFF FAIL (hold before ECO, port skew, record) | SIGNOFF PASS, netlist four-state run failed | open |
+| Sign-off | `signoff` PASS and every own script | SIGNOFF FAIL (hold, clock slew, record), own clock-tree script fails | SIGNOFF PASS, netlist four-state run failed | open |
 
 ## Status
 
@@ -57,21 +62,22 @@ freeze for the four-state netlist run and the fanout limit, as the
 specification's "RTL freeze" lists), testbench (11 runs, with the first
 words after each reset checked), constraints for the `func` and `shift`
 modes, the flow to GDS with scan stitching, clock gates split by location,
-group balancing of the clock tree, chain order by clock leaf, routing and
-a scripted ECO stage, the hand-off views with their read-back, and the
-integration notes. Against r05, r06 has 8,914 fewer hold buffers (hold
-repaired to 5 ps beyond the uncertainty, with the HB delay cells), 8,032
-fewer cells and 6% less cell area.
+group balancing of the clock tree after the tree, on the global routes and
+on the extracted layout, chain order by clock leaf, routing and a scripted
+ECO stage, the hand-off views with their read-back, and the integration
+notes. On r09's layout before its ECO stage the register fanout, the port
+register skew, the synchroniser pairs, the four-state netlist run, the
+latency, the scan shift and the Vt share all pass. Against r05 it has
+8,670 fewer hold buffers and 4% less cell area.
 
-Open, each in `signoff/pending` with its figure: hold after the ECO stage
-(the stage stopped with DRT-1231 in r06; 9382833 routes again the nets
-beside every new cell), port skew at a chain end (3c561fe), the register
-fanout (5c44dee), the clock tree's skew of 85 ps against the clock plan's
-50 ps (the balancing reached 35 ps on placement estimates; the routed
-spread is not yet traced), the views read-back on the scan outputs
-(5c44dee), and two synchroniser pairs that the chain reordering split
-(fixed in `flow/scan_order.tcl`). A full run of the commit that carries all these fixes has not
-been made. Release 1.0 has not been made.
+Open, each in `signoff/pending` with its figure: hold (r09's ECO stage did
+not finish; commit 9c9d0d1 makes its routing smaller and answers the
+router's DRT-1231), the clock tree's skew of 59.3 ps against the clock
+plan's 50 ps (balancing on the global routes left a bias between gated
+and ungated groups; the ECO stage's balancing on extracted parasitics has
+not yet completed a run), clock slew at TT on one long leaf (65.1 ps), and
+the views read-back on the scan outputs. No run of one commit has given
+SIGNOFF PASS with every fix in.
 
 ## Use
 
@@ -87,7 +93,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3.
 | `make model-cases` | regenerates `tests/cases/workload_*.hex` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | later flow stages |
-| `make signoff` | rebuilds the flow to GDS as needed, then the full `signoff run` and every own script on the final layout (about 3 hours from an empty build on 8 threads) |
+| `make signoff` | rebuilds the flow to GDS as needed, then the full `signoff run` and every own script on the final layout (3 to 4 hours from an empty build on 8 threads; longer when the ECO stage must route again) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode, read back by `scripts/check_views.py` |
 | `make layout-image` | the layout picture above, from the final database |
 
