@@ -167,6 +167,39 @@ Cells and area: 57,788 placed cells (51,345 logic cells), 1,828 hold
 buffers (1,604 after the tree, 224 at global routing), 8,121.0 um2 of
 cells. Against r05: 8,670 fewer hold buffers, 4% less cell area.
 
+Where the global routes misjudge the tree
+-----------------------------------------
+
+r09's global-route database and its routed layout hold the same cells, so
+each flip-flop's arrival can be compared directly (late arrival at SS,
+``clk``). By group, routed minus global-route estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - BUFx2 on the path (tree stage and global routing)
+     - Groups
+     - Routed minus estimate, mean (ps)
+   * - ungated leaves
+     - 3 / 4 / 5 / 6 / 7
+     - 6 / 11 / 37 / 123 / 3
+     - -61.1 / -62.5 / -58.7 / -54.8 / -52.8
+   * - below a clock gate
+     - 4 / 5 / 6 / 7 / 8
+     - 16 / 41 / 20 / 15 / 5
+     - -66.0 / -63.1 / -63.5 / -57.9 / -55.6
+
+The global routes read the BUFx2 chains about as extraction does, and
+the rest of the path (wires, BUFx12 stages, clock gates) slower, a gated
+path by 4 to 9 ps more than an ungated one with as many BUFx2. So the more of a group's delay comes from the
+shared tree rather than from its chain, the earlier it lands once routed.
+A trial that read the M5 to M7 capacitance at 0.6 times the platform's
+value moved the mean offset (to -22.5 to +5.4 ps) but left the spread as
+it was (standard deviation 5.7 ps against 5.2 ps), so the layer values
+alone are not the cause. A correction in the balancing on the global
+routes has not been tried.
+
 What r09 leaves open
 --------------------
 
