@@ -5,12 +5,15 @@
 # were clocked up to 120 ps after its near ones. Each gate is therefore
 # copied once for each compact group of its registers, by halving the group
 # across its longer side until it spans at most gate_span, and each copy is
-# placed at its group's centre. Every copy takes the same clock, enable and
+# placed at its group's centre. A group of fewer than twice gate_group
+# registers is not halved: at 16, groups of 24 registers kept spans of up
+# to 106 um, and the tree's leaves below them up to 74 um (run r09), where
+# one leaf's clock slew was 65 ps at TT against the limit of 60. Every copy takes the same clock, enable and
 # test enable, so the logic is unchanged.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_span [expr {50 * $dbu}]     ;# width plus height of a group
-set gate_group 16                    ;# registers a group keeps at least
+set gate_group 6                     ;# registers a group keeps at least
 
 proc ::split_sinks {sinks span smallest} {
   set xs [lmap sink $sinks { lindex $sink 1 }]

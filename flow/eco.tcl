@@ -177,22 +177,23 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Should the router stop on a pin without access (DRT-1231), the nets of
 # every cell that it names lose their wires and routing runs again, as
 # the sign-off command's notes on ECOs advise, up to route_retries times.
-# The pins are read from this stage's log. Only when no pin is named, or
+# The router's messages are captured while it runs (utl::teeString), and
+# this stage's log is read as well. Only when no pin is named, or
 # the retries are spent, is every signal wire removed and the block routed
 # again on its global routes.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 set route_log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log]
 set route_retries 3
 
-# pins that DRT-1231 names in the log after offset
-proc ::pins_without_access {log offset} {
-  if {![file exists $log]} {
-    return {}
+# pins that DRT-1231 names in the captured text or in the log after offset
+proc ::pins_without_access {captured log offset} {
+  set text $captured
+  if {[file exists $log]} {
+    set stream [open $log]
+    seek $stream $offset
+    append text "\n" [read $stream]
+    close $stream
   }
-  set stream [open $log]
-  seek $stream $offset
-  set text [read $stream]
-  close $stream
   set pins {}
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     lappend pins $pin
@@ -202,10 +203,13 @@ proc ::pins_without_access {log offset} {
 
 for {set attempt 0} {1} {incr attempt} {
   set offset [expr {[file exists $route_log] ? [file size $route_log] : 0}]
-  if {![catch {detailed_route {*}$route_arguments} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set captured [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set pins [::pins_without_access $route_log $offset]
+  set pins [::pins_without_access $captured $route_log $offset]
   set cells {}
   foreach pin $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
