@@ -374,9 +374,10 @@ Power, clock and threshold voltage
 - M1 and M2 rails, M5 and M6 straps, sparse M7 straps for via landings, and an M8 and M9 mesh that carries the block's supply pins. Macro grids join the macros' M4 supply pins from M5 and M6.
 - Static IR drop stays under 3% on each rail, at the workload's power with 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per fakeram7_128x64 (estimates).
 - One clock tree for ``clk`` from its north pin, routed with M5 wire RC. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps.
-- Every clock gate is copied once for each compact group of its registers (at most 50 um across), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, each group (the registers below one gate, or on one ungated leaf) gets delay buffers ahead of its gate or leaf buffer until its mean arrival is within 12 ps of the latest group's.
+- Every clock gate is copied once for each compact group of its registers (at most 50 um in width plus height, halved down to 6 registers), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, each group (the registers below one gate, or on one ungated leaf) gets delay buffers ahead of its gate or leaf buffer until its mean arrival is within 12 ps of the latest group's.
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
+- The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes: the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows), and a data-path cell of a hold miss goes to RVT where its setup slack allows. Only what the swaps leave goes to buffers and the router.
 
 RTL freeze
 ----------

@@ -7,58 +7,308 @@ set block [ord::get_db_block]
 
 # SIGN-OFF PARASITICS
 # The routed block is timed on the constraints as committed and on the
-# final report's extraction, read for each corner.
-set ::clock_tree_built 1
-source $::env(MPR_ROOT)/constraints/mpr.sdc
+# final report's extraction, read for each corner. The parasitics come
+# first, since the constraints count the port budgets from the tree's mean
+# arrival, which the timer takes when they are read.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
+set ::clock_tree_built 1
+source $::env(MPR_ROOT)/constraints/mpr.sdc
 source $::env(MPR_ROOT)/flow/report_timing.tcl
 
-# VIOLATIONS
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
-  [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $electrical]
-# CLOCK GROUPS ON THE EXTRACTED LAYOUT
-# The global routes judge wires up to a third slower than extraction and
-# cells a tenth slower (run r06), so the groups balanced there still
-# differ. A group whose mean arrival at the slow corner is more than the
-# tolerance before the latest group's gets a chain of buffers ahead of its
-# gate or buffer, its length taken from the shortfall and the extracted
-# delays of a BUFx2: about 15 ps for the first ahead of a gate or BUFx12,
-# about 20 ps for each further one (run r06's extracted chains; trials on
-# run r08's tree). The chains go in at once: the timer has no parasitics
-# for the new nets and times them short until the final report extracts
-# them.
+# THRESHOLD-VOLTAGE SWAPS
+# The kit's LVT, RVT and SLVT cells share footprint, pins and wiring
+# (only their implant layers differ), so a cell swapped between them keeps
+# its place and every wire, and the extracted parasitics stay exact. The
+# stage first balances the clock groups and repairs hold this way, and
+# only what remains goes to the buffer repair and the router below, whose
+# incremental runs stopped with DRT-1231 on scan-enable pins in runs r06
+# and r09 (the second time on a second pin after a retry). At SS an RVT
+# cell is about 30% slower than its LVT twin (BUFx2 24.8 against 31.6 ps,
+# SDFHx1 60.3 against 80.4 ps at 10 ps and 2.9 fF) and an SLVT cell about
+# 15% faster (20.8 ps, 49.1 ps); at FF the steps are about a third as
+# large.
+set db [ord::get_db]
+if {[$db findMaster BUFx2_ASAP7_75t_R] == "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+if {[llength [get_lib_cells */BUFx2_ASAP7_75t_R]] != [llength $::env(CORNERS)]} {
+  error "eco: the RVT cells have no timing at every corner (ASAP7_USE_VT must name RVT for this stage)"
+}
+
+# the twin of an LVT cell in another flavour (R or SL), or "" if none
+proc ::vt_twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$flavour" twin]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] == "NULL" || [llength [get_lib_cells */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+# The swap goes through the timer (replace_cell), which keeps its graph
+# and every corner's cell up to date; swapping the master in the database
+# alone left the timer's setup reading at -1.1 ns in a trial on run r09.
+set ::vt_swaps {}
+proc ::vt_replace {inst twin} {
+  lappend ::vt_swaps [list [$inst getName] [[$inst getMaster] getName] $twin]
+  replace_cell [sta::find_instance [$inst getName]] $twin
+}
+
+proc ::vt_swap {inst flavour} {
+  set twin [::vt_twin $inst $flavour]
+  if {$twin eq ""} {
+    return 0
+  }
+  ::vt_replace $inst $twin
+  return 1
+}
+
+# Clock cells that only one group uses: the chain of single-load buffers
+# ahead of its entry pin, the clock gate, and the buffers below the gate
+# that drive only buffers. Leaf buffers, which drive the flip-flops, come
+# last and only for SLVT, so that no leaf's clock slew grows.
+proc ::group_cells {pin} {
+  set upstream {}
+  set net [$pin getNet]
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver == "NULL" || $loads != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend upstream [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set inner {}
+  set leaves {}
+  set entry [$pin getInst]
+  set outputs {}
+  if {[string match ICG* [[$entry getMaster] getName]]} {
+    lappend inner $entry
+    lappend outputs [[$entry findITerm GCLK] getNet]
+  } elseif {[llength [::flops_below [[$entry findITerm Y] getNet]]] == 0} {
+    lappend inner $entry
+  } else {
+    lappend outputs [[$entry findITerm A] getNet]
+  }
+  while {[llength $outputs] > 0} {
+    set outputs [lassign $outputs net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [::dummy_load $inst]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      set drives_flops 0
+      foreach load [$below getITerms] {
+        if {![$load isOutputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          set drives_flops 1
+        }
+      }
+      if {$drives_flops} {
+        lappend leaves $inst
+      } else {
+        lappend inner $inst
+        lappend outputs $below
+      }
+    }
+  }
+  return [list [concat $upstream $inner] [concat $upstream $inner $leaves]]
+}
+
+# VIOLATIONS BEFORE THE SWAPS
+# The worst slacks are taken from path searches: after hundreds of swaps
+# the timer's running worst setup slack read -1.0 ns in trials on run
+# r09's layout, where every path group's worst path met setup by 47 ps or
+# more.
+proc ::worst_slack {kind} {
+  set worst 1.0
+  foreach end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack])}]
+  }
+  return $worst
+}
+
+proc ::eco_violations {label} {
+  set setup [::worst_slack max]
+  set hold [::worst_slack min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
+    $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $electrical]
+  return [list $setup $hold $electrical]
+}
+lassign [::eco_violations "extracted layout"] setup hold electrical
+
+# CLOCK GROUPS BY SWAPS
+# Groups below the middle of the spread by more than the tolerance take one
+# RVT swap a round, groups above it one SLVT swap, nearest the entry pin
+# first, until every group is within the tolerance or has no cell left.
 source $::env(MPR_ROOT)/flow/clock_balance.tcl
+set swap_tolerance 4.0             ;# ps, about half an SLVT step
+set swap_rounds 12
+set_case_analysis 0 [get_ports scan_en]
+set clock_groups [::clock_groups]
+set slow_cells {}
+set fast_cells {}
+foreach group $clock_groups {
+  lassign [::group_cells [lindex $group 0]] slow fast
+  lappend slow_cells $slow
+  lappend fast_cells $fast
+}
+::balance_report "eco, extracted, before the swaps" $clock_groups
+set clock_swaps 0
+for {set round 0} {$round < $swap_rounds} {incr round} {
+  set means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
+  set middle [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
+  set swapped 0
+  for {set index 0} {$index < [llength $clock_groups]} {incr index} {
+    set mean [lindex $means $index]
+    if {$mean < $middle - $swap_tolerance} {
+      set list slow_cells
+      set flavour R
+    } elseif {$mean > $middle + $swap_tolerance} {
+      set list fast_cells
+      set flavour SL
+    } else {
+      continue
+    }
+    set cells [lindex [set $list] $index]
+    while {[llength $cells] > 0} {
+      set cells [lassign $cells inst]
+      if {[::vt_swap $inst $flavour]} {
+        incr swapped
+        break
+      }
+    }
+    lset $list $index $cells
+  }
+  incr clock_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+::balance_report "eco, after $clock_swaps clock cell swaps in $round rounds" $clock_groups
+unset_case_analysis [get_ports scan_en]
+# the port budgets again, from the new mean arrival
+source $::env(MPR_ROOT)/constraints/mpr.sdc
+
+# HOLD BY SWAPS
+# Each path that misses hold by less than swap_hold_margin swaps one LVT
+# cell of its data path (the launching flip-flop included) to RVT a round,
+# the one with the most setup slack, if that is at least
+# swap_setup_needed. An SLVT cell goes back to LVT first.
+set swap_hold_margin 3.0           ;# ps
+set swap_setup_needed 50.0         ;# ps
+set hold_swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 2000 -endpoint_path_count 1]
+  # pin names first: a path end is gone once the timing is asked again
+  set paths {}
+  foreach end $ends {
+    set names {}
+    foreach pin [[$end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+    lappend paths $names
+  }
+  set swapped 0
+  foreach names $paths {
+    set best ""
+    set best_slack $swap_setup_needed
+    foreach name [lrange $names 1 end] {
+      set pin [sta::find_pin $name]
+      if {[string first / $name] < 0 || $pin eq "NULL" || $pin eq ""} {
+        break
+      }
+      set dbinst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$dbinst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$dbinst getMaster] getName]
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match ICG* $master]} {
+        break
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack && ([::vt_twin $dbinst R] ne "" || [string match *_ASAP7_75t_SL $master])} {
+        set best $dbinst
+        set best_slack $slack
+      }
+      if {[string match SDFH* $master]} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      set master [[$best getMaster] getName]
+      if {[string match *_ASAP7_75t_SL $master]} {
+        ::vt_replace $best [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+        incr swapped
+      } elseif {[::vt_swap $best R]} {
+        incr swapped
+      }
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: $clock_swaps clock cells and $hold_swaps data-path cells swapped, [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]] hold paths still below zero"
+set swap_report [open $::env(REPORTS_DIR)/eco_vt_swaps.rpt w]
+foreach swap $::vt_swaps {
+  puts $swap_report [join $swap "  "]
+}
+close $swap_report
+lassign [::eco_violations "after the swaps"] setup hold electrical
+
+# CLOCK GROUPS STILL EARLY
+# A group still early by more than twice the buffer tolerance after its
+# cells are spent gets a chain of buffers ahead of its gate or buffer, its
+# length taken from the shortfall and the extracted delays of a BUFx2:
+# about 15 ps for the first ahead of a gate or BUFx12, about 20 ps for
+# each further one (run r06's extracted chains; trials on run r08's tree).
+# The timer has no parasitics for the new nets and times them short until
+# the final report extracts them.
 set balance_first 15.0             ;# ps
 set balance_step 20.0              ;# ps
 set_case_analysis 0 [get_ports scan_en]
-set clock_groups [::clock_groups]
 set group_means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
 set latest [tcl::mathfunc::max {*}$group_means]
 set balance {}
 set balance_buffers 0
 foreach group $clock_groups mean $group_means {
   set shortfall [expr {$latest - $mean}]
+  if {$shortfall <= 2 * $::balance_tolerance} {
+    continue
+  }
   set count 0
   while {$shortfall > $::balance_tolerance} {
     set shortfall [expr {$shortfall - ($count == 0 ? $balance_first : $balance_step)}]
     incr count
   }
-  if {$count > 0} {
-    lappend balance [list [lindex $group 0] $count]
-    incr balance_buffers $count
-  }
+  lappend balance [list [lindex $group 0] $count]
+  incr balance_buffers $count
 }
 unset_case_analysis [get_ports scan_en]
 puts [format "eco: clock groups %.1f to %.1f ps, %d groups early by more than %.0f ps, %d buffers" \
-  [tcl::mathfunc::min {*}$group_means] $latest [llength $balance] $::balance_tolerance $balance_buffers]
+  [tcl::mathfunc::min {*}$group_means] $latest [llength $balance] [expr {2 * $::balance_tolerance}] $balance_buffers]
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $balance] == 0} {
-  puts "eco: nothing to repair, the routed block is passed on unchanged"
+  puts "eco: nothing left for the router, the block is passed on with [llength $::vt_swaps] cells swapped in place"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   exit

@@ -60,7 +60,7 @@ FLOW_CTS_SETTINGS = $(FLOW_PLACE_SETTINGS)
 FLOW_GRT_SETTINGS = $(FLOW_CTS_SETTINGS)
 FLOW_ROUTE_SETTINGS = $(FLOW_GRT_SETTINGS)
 FLOW_FINAL_SETTINGS = $(FLOW_ROUTE_SETTINGS)
-FLOW_ECO_SETTINGS = $(FLOW_FINAL_SETTINGS)
+FLOW_ECO_SETTINGS = $(FLOW_FINAL_SETTINGS) / $(FLOW_ECO_VT)
 FLOW_VIEWS_SETTINGS = $(FLOW_ECO_SETTINGS)
 
 $(FLOW_WORK)/%.sha: flow-stamps
@@ -110,15 +110,20 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_WORK)/final.sha $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-final do-gds
 
 # ECO
-# flow/eco.tcl repairs the routed block on extracted parasitics and routes
-# the change. Its database goes to a variant of its own, where the stock
+# flow/eco.tcl repairs the routed block on extracted parasitics: first by
+# swapping cells between LVT, RVT and SLVT in place, then, for what is
+# left, by buffers and routing. Its stages and the views read the RVT
+# cells as well.
+FLOW_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT'
+#
+# Its database goes to a variant of its own, where the stock
 # final report and GDS stages take it up. A block without violations is
 # passed on unchanged.
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_WORK)/eco.sha $(FLOW_RESULTS)/6_final.gds
-	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
+	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco do-6_report do-gds
 
 # VIEWS
 # Each corner's timing models and parasitics come from sessions that have
@@ -133,7 +138,7 @@ FLOW_VIEW_MODES = func shift
 FLOW_VIEW_MODELS = func
 FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
 FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
-FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco \
+FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco \
   VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODELS='$(FLOW_VIEW_MODELS)' VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
 $(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_ECO_RESULTS)/6_final.gds

@@ -14,6 +14,9 @@ SKEW_PS = 50.0
 
 CORNERS = [("slow", "WC_NLDM_LIB_FILES"), ("fast", "BC_NLDM_LIB_FILES"), ("typical", "TC_NLDM_LIB_FILES")]
 SETTINGS = ["PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS", "RCX_RULES", "SET_RC_TCL"]
+# The ECO stage swaps cells to RVT in place (flow/flow.mk sets the same
+# for its stages), so the timing views of every flavour are read.
+FLOW_OVERRIDES = ["ASAP7_USE_VT=LVT SLVT RVT"]
 THREADS = 4
 SESSION_SECONDS = 3600
 CLOCK_GATE = re.compile(r"^ICG")
@@ -145,7 +148,7 @@ def flow_settings(config, corner_keys):
     if not flow_home or not os.path.isfile(config):
         raise CheckError(f"cannot read the flow settings (FLOW_HOME={flow_home}, {config})")
     names = SETTINGS + corner_keys
-    command = ["make", "-s", "-C", flow_home, f"DESIGN_CONFIG={os.path.abspath(config)}"]
+    command = ["make", "-s", "-C", flow_home, f"DESIGN_CONFIG={os.path.abspath(config)}", *FLOW_OVERRIDES]
     command += [f"print-{name}" for name in names]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
