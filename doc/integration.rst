@@ -73,7 +73,7 @@ enter at the north edge, and each has its own tree inside the block from
 its pin. The die balances its own trees to the insertion delays below.
 
 - Each register's latency is taken from the clock pin, midway between its early and late arrival, with the corner's derates.
-- The pin sees the slew that BUFx2_ASAP7_75t_L gives on the pin's net, as in sign-off: 90 ps rising on ``clk`` and 52 ps on ``pclk`` at SS, 44 ps and 26 ps at FF (run r05). A sharper edge shortens the tree, by 17 ps on ``clk`` at SS for an ideal one (run r04).
+- The pin sees the slew that BUFx2_ASAP7_75t_L gives on the pin's net, as in sign-off: 84 ps rising on ``clk`` and 54 ps on ``pclk`` at SS, 41 ps and 27 ps at FF (run r10). A sharper edge shortens the tree, by 17 ps on ``clk`` at SS for an ideal one (run r04).
 - Port registers are the flip-flops that a functional port reaches or that reach one, scan ports aside.
 - ``make views`` writes these figures to ``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``.
 
@@ -88,60 +88,60 @@ its pin. The die balances its own trees to the insertion delays below.
      - Max (ps)
    * - ``clk``
      - SS
-     - all 8,435
-     - 258.7
-     - 297.6
-     - 343.8
+     - all 8,468
+     - 365.3
+     - 370.8
+     - 384.4
    * - ``clk``
      - SS
      - 685 port registers
-     - 264.6
-     - 301.8
-     - 325.3
+     - 367.1
+     - 371.3
+     - 381.2
    * - ``clk``
      - FF
-     - all 8,435
-     - 157.6
-     - 182.2
-     - 223.2
+     - all 8,468
+     - 210.9
+     - 218.4
+     - 234.9
    * - ``clk``
      - FF
      - 685 port registers
-     - 161.7
-     - 183.8
-     - 196.1
+     - 213.9
+     - 219.7
+     - 231.6
    * - ``pclk``
      - SS
      - all 122
-     - 122.4
-     - 124.2
-     - 126.4
+     - 123.5
+     - 125.1
+     - 127.2
    * - ``pclk``
      - SS
      - 50 port registers
-     - 122.4
-     - 124.9
-     - 126.4
+     - 123.9
+     - 125.8
+     - 127.2
    * - ``pclk``
      - FF
      - all 122
-     - 72.7
-     - 74.4
-     - 76.0
+     - 73.1
+     - 74.6
+     - 76.8
    * - ``pclk``
      - FF
      - 50 port registers
-     - 72.7
-     - 74.8
-     - 76.0
+     - 73.6
+     - 75.1
+     - 76.8
 
-These are run r05's figures, from its routed layout before the ECO stage,
-which adds only hold buffers. The clock gates were split by location and
-their groups balanced after run r05, so the release figures will differ.
-
-**Placeholder (release run):** the die's trees are balanced to the release
-layout's ``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``, which replace
-this table.
+These are the release run's figures (run r10, release 1.0, after its ECO
+stage), as ``make views`` wrote them to ``mpr_clocks_slow.rpt`` and
+``mpr_clocks_fast.rpt``. The nine SRAM clock pins are not registers and
+are left out; they lie within the registers' spread (398.2 to 403.3 ps
+at SS against the registers' 392.3 to 411.5 ps, both as
+``scripts/check_clock_tree.py`` measures them, which counts from the clock
+port's assumed driver and so reads later than the table).
 
 Resets and alignment
 --------------------
@@ -207,9 +207,9 @@ clock, and an output delay of the budget less that mean.
 The models are nominal within their corner, and the die must allow for
 what they leave out:
 
-- OpenSTA sets the derates aside while it writes a model, so the block's 5% OCV is not in it. In run r05 the derates took up to 34 ps of setup slack and 31 ps of hold slack from a port at SS, and 20 ps and 19 ps at FF.
-- A model holds one clock-to-output for each edge, the latest. The earliest comes sooner, most on ``prm_ready``, which has two source registers: by 32 ps at SS and 15 ps at FF, and by up to 18 ps on ``smp_data`` (run r05). Hold at the die's receiving registers must allow for it.
-- A model's pin is a lumped capacitance, so the delay of a long port wire inside the block is not in it. In run r05 this puts the scan outputs' clock-to-output up to 28 ps too early.
+- OpenSTA sets the derates aside while it writes a model, so the block's 5% OCV is not in it. In run r10 the derates took up to 36 ps of setup slack and 34 ps of hold slack from a port at SS, and 21 ps and 20 ps at FF.
+- A model holds one clock-to-output for each edge, the latest. The earliest comes sooner, most on ``prm_ready``, which has two source registers: by 38 ps at SS and 23 ps at FF, and by up to 22 ps on ``smp_data`` and ``scan_out[9]`` (run r10). Hold at the die's receiving registers must allow for it.
+- A model's pin is a lumped capacitance, so the delay of a long port wire inside the block is not in it. In run r10 eight inputs reach their first cell 50 to 81 um from the pin (``apb_psel``, ``apb_penable``, ``apb_pwdata[0]``, ``apb_pwdata[2]``, ``apb_pwdata[3]``, ``scan_in[4]``, ``scan_in[5]``, ``scan_in[9]``), and their models read hold up to 7.7 ps later and setup up to 7.0 ps earlier than the block's own timing. The die must keep 8 ps of hold margin at those inputs beyond what the models show.
 
 For these reasons the die signs off its timing flat, with ``mpr.v`` and the
 corner's SPEF for each instance, and uses the models for planning and for
@@ -246,17 +246,17 @@ apart, at these bump centres in block coordinates:
 
 Every centre lies on an M9 supply pin of its own rail, where it crosses an
 M8 strap of that rail. With that feed the block's own static drop was
-2.49% on ``VDD`` and 2.52% on ``VSS`` (run r05, routed layout before the
-ECO stage), against the specification's 3% per rail. The drop of the
-die's bumps, redistribution and package comes on top, so the die must
-hold its share above the bumps to 0.48% of the supply or less, or feed
-the block more densely.
+2.10% on ``VDD`` and 2.55% on ``VSS`` (run r10, release 1.0), against the
+specification's 3% per rail. The drop of the die's bumps, redistribution
+and package comes on top, so the die must hold its share above the bumps
+to 0.45% of the supply or less, or feed the block more densely.
 
 Power
 -----
 
-One instance draws 84.2 mW at TT on the workload run, of which 44.6 mW is
-in the SRAMs (run r04), so four draw about 337 mW. This is an estimate,
+One instance draws 86.1 mW at TT on the workload run, of which 44.6 mW is
+in the SRAMs and 13.5 mW in the clock tree (run r10, release 1.0), so
+four draw about 344 mW. This is an estimate,
 since the SRAM views exist only for the typical corner. The IR analysis
 took 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per
 fakeram7_128x64, also estimates.
@@ -276,23 +276,23 @@ as traced in the final netlist, to ``mpr_chains.rpt``.
    * - Chain
      - Ports
      - Clock
-     - Flip-flops (r04, r05)
+     - Flip-flops (r10)
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``pclk``
      - 122
      - as shifted in
-   * - 1 and 5
+   * - 1 to 8
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 938
-     - as shifted in
-   * - 2 to 4, 6 to 9
-     - ``scan_in[k]``, ``scan_out[k]``
-     - ``clk``
-     - 937
+     - 941
      - inverted
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 940
+     - as shifted in
 
 Hand-off views
 --------------
@@ -326,14 +326,11 @@ after the ECO stage, then reads them back as the die would.
 - There is no ``shift`` model. With ``scan_en`` held high, OpenSTA passes no clock edge through a clock gate, so a ``shift`` model would lose every port whose register sits behind a gate (11 of the 20 scan ports in run r04).
 - The read-back places the LEF in an empty die and checks the pin table above against it, and that the obstructions cover every SRAM macro of the GDS on M1 to M7. It loads each model in OpenSTA under the budget table above and compares every port's setup and hold slack with the block's own nominal timing on its netlist and SPEF, and an output's hold at its latest clock-to-output. A difference over 5 ps, a missing view or a port without a budget fails ``make views``. It also prints what the derates take and where the earliest clock-to-output comes sooner.
 
-The read-back fails on the layouts of runs r04 (after the ECO stage) and
-r05 (routed, before the ECO stage) on the scan outputs, and on one or two
-scan and APB inputs by less than 1 ps over the limit. The other port
-checks, 884 at each corner in r05, agree within 4.8 ps at SS and 5.1 ps
-at FF. In r04 the last flip-flop of each chain drove its north-edge pin
-over a long wire, and the models put the clock-to-output up to 42 ps too
-early. In r05 the buffer added at each scan output stands beside that
-flip-flop rather than at the pin, so the long wire remains
-(``scan_out[8]``: 78 ps of wire delay and 248 ps of slew at the pin at
-FF), and the models are up to 28 ps early. A buffer at each scan output
-pin would remove the error.
+On the release layout (run r10) the read-back fails on 17 of its 1,848
+port checks (462 setup and 462 hold checks at each corner), all on the
+eight inputs named above, by 5.0 to 7.7 ps: the models read their hold
+later and their setup earlier than the block. The other checks agree
+within 5 ps. The scan outputs, which missed by up to 28 ps in runs r04
+and r05, now agree: since commit 5c44dee a buffer stands at each scan
+output pin. A buffer at each of those inputs' pins would remove the
+remaining error; it needs a new placement, and no run has it yet.

@@ -109,6 +109,16 @@ those views are typical only.
      - 0
      - 57,788
      - 8,121
+   * - r10 Vt-swap ECO, release 1.0
+     - 22bea5f to the final report, 5f4678e ECO stage, 859c3f6 sign-off (release 1.0)
+     - GDS, views; SIGNOFF PASS
+     - +32.0 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0
+     - 58,127
+     - 8,170
 
 Records
 -------
@@ -124,6 +134,8 @@ Records
    r07-fanout-fix
    r08-chain-ends
    r09-tree-rebalanced
+   r10-vt-swap-eco
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r05.
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r10 (release
+1.0).

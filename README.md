@@ -9,51 +9,56 @@ ASAP7 hard macro at 1.0 GHz with nine SRAM macros, 141.696 x 196.560 um.
 
 ![Block layout by unit](doc/images/mpr_layout.png)
 
-Run r09 (commit 790957a), routed, before its ECO stage, drawn by
-`flow/layout_image.py`. The nine SRAMs stand in three columns on the west
-side, toward the parameter stream. The eight lanes fill the east side,
-north to south, beside their output pins. Each lane's first pipeline
-stages sit in the west next to the sequencer, which is why the lane
-colours also appear there. Clock-tree and repair buffers are grey, and
-the supply straps are not drawn.
+Run r10, release 1.0 (commit 859c3f6), routed and after its ECO
+stage, drawn by `flow/layout_image.py`. The nine SRAMs stand in three
+columns on the west side, toward the parameter stream. The eight lanes
+fill the east side, north to south, beside their output pins. Each
+lane's first pipeline stages sit in the west next to the sequencer, which
+is why the lane colours also appear there. Clock-tree and repair buffers
+are grey, and the supply straps are not drawn.
 
 ## Targets and results
 
-The block is not signed off, and release 1.0 has not been made. The
-newest figures come from run r09 (commit 790957a, built from an empty
-build folder): its routed layout before the ECO stage was judged with
-`signoff run signoff/mpr.toml -D layout=base/6_final`, which gave SIGNOFF
-FAIL on hold, clock slew at TT and the run record (the record check
-compares with run r05's recorded figures, since this run was not
-recorded). r09's ECO stage stopped with a router error and its full
-reroute did not finish within the session. Run r05 (flow of commit
-675984c, made at 9b6bd41) is the last layout that the command signed off
-(SIGNOFF PASS); its RTL still failed the netlist four-state run. Figures
-that rest on the SRAM views are estimates, because those views are
-typical only.
+Release 1.0 is commit 859c3f6 (tag `v1.0`), built by run r10. On its layout the
+`signoff` command gives SIGNOFF PASS (`make signoff
+SIGNOFF_ARGS=--record`, 8 threads) and every own sign-off script passes.
+`signoff run signoff/mpr.toml --release` on the same build also gave
+SIGNOFF PASS (30 checks passed, the record among them). One hand-off
+item of the project's own is open, which the command does not judge, so
+release 1.0 is released, not signed off in full: the views read-back
+misses 17 of its 1,848 port checks by 5.0 to 7.7 ps (the models of eight
+inputs read hold up to 7.7 ps later than the block, because their first
+cell stands 50 to 81 um from the pin). r10's build folder
+began empty at commit 22bea5f; the release commit differs from it only in
+the ECO stage and the open-item list, and the stages' content stamps
+rebuilt only the ECO stage and what follows it (`runs/r10-vt-swap-eco.rst`).
+A rebuild of the release commit from an empty folder has not been run.
+Figures that rest on the SRAM views are estimates, because those views
+are typical only.
 
-| Target | Specification | r09 (790957a), before the ECO stage | r05 (9b6bd41) | Status |
-|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +49.4 ps (`func`), +802.9 ps (`shift`) | +31.5 ps | met |
-| Hold at SS, TT and FF | met | -9.2 ps at SS (1 endpoint), -7.7 ps at FF (9 endpoints), before the ECO stage | +1.6 ps after the ECO stage | open |
-| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | 100 | met |
-| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the routed netlist | 14 | met |
-| Lanes | 7 to 9 | 8 | 8 | met |
-| Placed cells | about 50,000 | 57,788 (51,345 logic cells), 1,828 hold buffers | 64,004, 10,498 hold buffers | 16% over |
-| Cell area, power at TT on the workload | (reported) | 8,121.0 um2, 85.0 mW (44.6 mW SRAM, estimate) | 8,472.5 um2, 84.1 mW | - |
-| Starting utilisation | 54% | 53.3% of the frozen core at synthesis | 53.1% | met |
-| Outline | 1.4 times as tall as wide, at most 27,900 um2 | die 141.696 x 196.560 um (27,851.8 um2), core 137.376 x 192.240 um | same | met |
-| SLVT share | at most 25% of cells | 0.5% | 0.6% | met |
-| Register fanout | at most 32 loads | 32 | 31 | met |
-| Port registers, clock arrival | within 50 ps of the mean | 31.7 ps at SS | 41.2 ps | met |
-| Clock slew at TT | at most 60 ps | 65.1 ps on 4 pins of one leaf | 55.5 ps | open |
-| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 59.3 ps, insertion 361.0 to 420.3 ps | 84.9 ps | open |
-| Static IR drop | 3% per rail | VDD 2.37%, VSS 2.53% (estimate: SRAM powers assumed) | 2.52% | met |
-| Four-state run after reset | no control output unknown | RTL and routed netlist pass | netlist failed | met |
-| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 940 to 941 on `clk`), shift simulated through all, every pair kept | pass | met |
-| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | same | met |
-| Mutants, coverage | survivors answered | 29 of 30 and 19 of 20 caught, 100% lines and branches | same | met |
-| Sign-off | `signoff` PASS and every own script | SIGNOFF FAIL (hold, clock slew, record), own clock-tree script fails | SIGNOFF PASS, netlist four-state run failed | open |
+| Target | Specification | r10, release 1.0 | Status |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +32.0 ps (`func`), +807.4 ps (`shift`) | met |
+| Hold at SS, TT and FF | met | +4.7, +5.0 and +3.0 ps | met |
+| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | met |
+| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the routed netlist | met |
+| Lanes | 7 to 9 | 8 | met |
+| Placed cells | about 50,000 | 58,127 (51,345 logic cells), 1,838 hold buffers | 16% over |
+| Cell area, power at TT on the workload | (reported) | 8,170.3 um2, 86.1 mW (44.6 mW SRAM, estimate) | - |
+| Starting utilisation | 54% | 53.3% of the frozen core at synthesis | met |
+| Outline | 1.4 times as tall as wide, at most 27,900 um2 | die 141.696 x 196.560 um (27,851.8 um2), core 137.376 x 192.240 um | met |
+| SLVT share | at most 25% of cells | 1.1% | met |
+| Register fanout | at most 32 loads | 32 | met |
+| Port registers, clock arrival | within 50 ps of the mean | 10.3 ps at SS | met |
+| Clock slew at TT | at most 60 ps | 41.0 ps | met |
+| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 19.2 ps, insertion 392.3 to 411.5 ps | met |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.55% (estimate: SRAM powers assumed) | met |
+| Four-state run after reset | no control output unknown | RTL and routed netlist pass | met |
+| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 940 to 941 on `clk`), shift simulated through all, every pair kept | met |
+| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | met |
+| Mutants, coverage | survivors answered | 29 of 30 and 19 of 20 caught, 100% lines and branches | met |
+| Sign-off | `signoff` PASS and every own script | SIGNOFF PASS; every own script passes | met |
+| Hand-off views | built and read back by `make views` | built; the read-back fails on 17 of 1,848 port checks, by 5.0 to 7.7 ps over its 5 ps tolerance, on eight inputs whose first cell stands 50 to 81 um from the pin | open |
 
 ## Status
 
@@ -62,22 +67,17 @@ freeze for the four-state netlist run and the fanout limit, as the
 specification's "RTL freeze" lists), testbench (11 runs, with the first
 words after each reset checked), constraints for the `func` and `shift`
 modes, the flow to GDS with scan stitching, clock gates split by location,
-group balancing of the clock tree after the tree, on the global routes and
-on the extracted layout, chain order by clock leaf, routing and a scripted
-ECO stage, the hand-off views with their read-back, and the integration
-notes. On r09's layout before its ECO stage the register fanout, the port
-register skew, the synchroniser pairs, the four-state netlist run, the
-latency, the scan shift and the Vt share all pass. Against r05 it has
-8,670 fewer hold buffers and 4% less cell area.
+group balancing of the clock tree after the tree and on the global routes,
+chain order by clock leaf, routing, an ECO stage that balances the clock
+groups and repairs hold by threshold-voltage swaps on the extracted
+layout, the hand-off views, and the integration notes. Against r05, the
+last layout signed off before, r10 has 8,660 fewer hold buffers, 3.6%
+less cell area and 19.2 ps of clock skew at SS instead of 84.9 ps.
 
-Open, each in `signoff/pending` with its figure: hold (r09's ECO stage did
-not finish; commit 9c9d0d1 makes its routing smaller and answers the
-router's DRT-1231), the clock tree's skew of 59.3 ps against the clock
-plan's 50 ps (balancing on the global routes left a bias between gated
-and ungated groups; the ECO stage's balancing on extracted parasitics has
-not yet completed a run), clock slew at TT on one long leaf (65.1 ps), and
-the views read-back on the scan outputs. No run of one commit has given
-SIGNOFF PASS with every fix in.
+Open, in `signoff/pending`: the views read-back. On eight inputs (`apb_psel`, `apb_penable`, three `apb_pwdata` bits and `scan_in[4]`, `scan_in[5]`, `scan_in[9]`) the first cell stands 50 to 81 um from the pin, and a Liberty pin cannot hold that wire, so the models read hold up to 7.7 ps later than the block's own timing; the integration notes tell the die to keep 8 ps of margin there. An input buffer at each pin would remove it and needs a new placement. The
+incremental router stops on this block's ECO changes with DRT-1231, so an
+ECO that needs new cells would need a full reroute (about 1 h 50 min);
+r10's ECO stage needed none.
 
 ## Use
 
