@@ -179,10 +179,10 @@ that alignment until the next shared reset.
      - regenerated, rays render from frame 6
      - unaffected
    * - ``smp_valid``
-     - low from the third edge after the root samples low, then one pulse per frame from frame 0
+     - low from the third edge after the root samples low until frame 1 cycle 9, whose pulse carries frame 0's word, then one pulse per frame
      - unaffected
    * - ``smp_data``
-     - not defined until the first ``smp_valid`` after the reset
+     - may change at the third edge after the root samples low, and reads zero from the fourth edge until the first ``smp_valid`` after the reset
      - unaffected
    * - core configuration
      - defaults until the next transfer from the APB side, which the core requests as it leaves reset

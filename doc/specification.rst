@@ -368,6 +368,58 @@ supply stripes. East pins are on M4 and north pins on M5. Macros lie on the
 manufacturing grid, flush with a core edge or at least 14 um from it, with
 room at their pin edges for hold buffers.
 
+Port buffers and spare cells
+----------------------------
+
+Every port that switches in ``func`` or ``shift`` mode has a BUFx2 of its
+own on the free site nearest its pin, so that the die sees a short wire
+into one known pin, as the timing models assume. The floorplan stage places
+these buffers on the cut rows before global placement, fixes them (FIRM and
+dont_touch) and marks the net at the pin dont_touch, so that hold and repair
+buffers go behind them. The exceptions are the clock inputs, whose trees
+start at the pin, the inputs that no logic reads, the outputs tied to a
+constant, and the scan outputs, which get their buffers when the chains are
+stitched. The west pins lie over column A, so their buffers stand in the
+channel beyond the hold-buffer room of the column A pins, 20 to 23 um from
+the pin. ``scripts/check_port_wires.py``
+requires every port's first or last cell within 5 um of the row nearest its
+pin.
+
+Spare cells allow a late functional fix in the metal layers alone. We use
+groups of 16 cells, all LVT and all of kinds that the block's logic already
+uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - TIELOx1, TIEHIx1
+     - 1 each
+   * - SDFHx1 (used with ``SE`` low as a plain flip-flop)
+     - 2
+   * - ICGx2
+     - 1
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+   * - BUFx2, AOI21x1, OAI21x1, XOR2x2, AO22x1
+     - 1 each
+
+One group can build a sticky status bit (a flip-flop whose ``D`` is its own
+output ORed with the event, from a NOR2 and an inverter, with a NAND2 or the
+AOI21 for the clear), a two-bit compare (two XOR2 and a NOR2), a 2:1 select
+(AO22 and an inverter on the select, since the library has no multiplexer)
+or a gated clock for one new register. The groups stand on a regular grid of
+6 columns by 8 rows over the core; the grid points over a macro are dropped,
+which leaves 38 groups (608 cells, about 1% of the placed cells, and 81 um2,
+or 0.3 points of utilisation). Every row
+site, and so every register, is within 30 um of a group's centre, which the
+floorplan stage checks. The cells are named ``spare_<group>_<role>`` and are
+fixed before global placement. Every input is tied to the group's own TIELO
+and every output is left open. The spare flip-flops and clock gates have
+their clock pins tied low, so they are in no scan chain and no clock tree,
+and they are not dont_touch, which would stop the tree builder.
+
 Power, clock and threshold voltage
 ----------------------------------
 

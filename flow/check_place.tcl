@@ -35,9 +35,40 @@ foreach log $logs {
 sta::redirect_string_begin
 set status [catch {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} error]
 set setup [string trim [sta::redirect_string_end]]
+
+# The spare flip-flops and clock gates have their clock pins tied low, so
+# they are the only unclocked register pins allowed.
+set kept {}
+set spare_pins 0
+set listed -1
+foreach line [split $setup "\n"] {
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> listed]} {
+    set unclocked {}
+    continue
+  }
+  if {$listed >= 0 && [regexp {^\s+(\S+)$} $line -> pin] && [llength $unclocked] < $listed} {
+    lappend unclocked $pin
+    if {[llength $unclocked] == $listed} {
+      set others [lsearch -all -inline -not -regexp $unclocked {^spare_[0-9]+_(flop_[0-9]+|gate)/CLK$}]
+      if {[llength $others] > 0} {
+        lappend kept "$listed unclocked register/latch pins: $others"
+      } else {
+        set spare_pins $listed
+      }
+      set listed -1
+    }
+    continue
+  }
+  lappend kept $line
+}
+if {$listed >= 0} {
+  lappend kept "unclocked pin list cut short"
+}
+set setup [string trim [join $kept "\n"]]
 if {$status != 0 || $setup ne ""} {
   fail "check_setup: $setup $error"
 }
+puts "check_setup: $spare_pins spare clock pins tied low, no other unclocked register pin"
 
 # MACROS
 set core [$block getCoreArea]

@@ -33,7 +33,7 @@ proc ::split_sinks {sinks span smallest} {
 set gates 0
 set copies 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]

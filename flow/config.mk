@@ -40,7 +40,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The flow's final hold on extracted parasitics read 2.4 ps better than
 # sign-off's (run r04: +4.7 against +2.3 ps), so hold is repaired to 5 ps
 # beyond the specification's 10 ps of uncertainty. The 15 ps used before
-# put hold buffers on half of the scan inputs.
+# put hold buffers on half of the scan inputs. The die's own clock tree
+# leaves it as it is: with the clk pin driven by a ramp of 0 to 60 ps in
+# place of the assumed BUFx2, run r10's worst hold stayed at +3.0 ps at FF
+# and was +8.3 to +9.3 ps at SS against +4.7 ps (scripts/clock_slew_sweep.py).
 export HOLD_SLACK_MARGIN = 5
 
 # RUN

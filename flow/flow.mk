@@ -20,7 +20,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB*_ASAP7* *_ASAP7_75t_SL
 
 FLOW_YOSYS_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl
 FLOW_SYNTH_INPUTS = $(FLOW_YOSYS_INPUTS) constraints/mpr.sdc
-FLOW_FLOORPLAN_INPUTS = $(FLOW_SYNTH_INPUTS) flow/layout.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_SYNTH_INPUTS) flow/layout.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/fixed_cells.py flow/fixed_cells.tcl $(wildcard flow/scan_swap.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_FLOORPLAN_INPUTS) flow/scan_common.tcl flow/scan_stitch.tcl flow/post_place.tcl
 FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/report_timing.tcl
 FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl

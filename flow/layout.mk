@@ -6,6 +6,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MPR_ROOT)/flow/pdn.tcl
 
+# Port buffers at their pins and the spare groups are placed on the cut
+# rows, before the power grid and global placement.
+export POST_TAPCELL_TCL = $(MPR_ROOT)/flow/fixed_cells.tcl
+
 # Signals stay below M8 and M9, which carry the supply mesh. M1 holds the
 # cell pins and rails, so routing starts on M2 as on the stock platform.
 export MIN_ROUTING_LAYER = M2

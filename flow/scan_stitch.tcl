@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   if { [regexp {^(DFF|DHL|DLL|SDFL)} $master_name] } {
     error "scan_stitch: [$inst getName] is a $master_name, not a scan flip-flop"
   }
-  if { ![string match SDFH* $master_name] } {
+  if { ![string match SDFH* $master_name] || [string match spare_* [$inst getName]] } {
     continue
   }
   if { ![$inst isPlaced] } {
@@ -205,13 +205,15 @@ dict for {index chain} $chains {
   if { $scan_in == "NULL" || $scan_out == "NULL" } {
     error "scan_stitch: no scan_in\[$index\] or scan_out\[$index\] port"
   }
-  set previous_net [$scan_in getNet]
-  if { $previous_net == "NULL" } {
-    set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous_net
+  # The chain starts behind the input buffer that the floorplan stage
+  # placed at the pin.
+  set port_buffer [$block findInst "input_buffer_scan_in_$index"]
+  if { $port_buffer == "NULL" } {
+    error "scan_stitch: scan_in\[$index\] has no input buffer"
   }
-  if { [$previous_net getITermCount] > 0 } {
-    error "scan_stitch: scan_in\[$index\] already drives [$previous_net getITermCount] pins"
+  set previous_net [[$port_buffer findITerm Y] getNet]
+  if { [$previous_net getITermCount] > 1 } {
+    error "scan_stitch: the buffer of scan_in\[$index\] already drives [expr {[$previous_net getITermCount] - 1}] pins"
   }
 
   set position 0

@@ -1,5 +1,5 @@
 r06: clock tree balanced by group, chains reordered, four-state netlist fixed
-============================================================================
+=============================================================================
 
 Run r06 is the closing run of commit 68d314a, built from an empty build
 folder in a clean checkout with ``make signoff SIGNOFF_ARGS=--record`` on
@@ -147,8 +147,19 @@ of 20 caught):
   the zero that the reset lanes drive, until the first word loads it at the
   first ``smp_valid``. The interface specification leaves ``smp_data``
   undefined until that pulse, so a bench written from it cannot fail on
-  this mutant. Stating the value of ``smp_data`` during and after a core
-  reset in the interface would make it testable.
+  this mutant.
+
+Mutant 99 is now caught. The interface specification states that
+``smp_data`` reads zero from the fourth edge after the root samples
+``rst_n`` low until the first ``smp_valid`` after the reset, and the bench
+checks this in every core reset, power-on included. The mutant check on
+that bench (``signoff run --only lock,design,bench,mutants``) caught 29 of
+30 and 20 of 20, mutant 99 in the ``test=early_load`` run, and mutant 15
+was the one survivor:
+
+.. code-block:: text
+
+   BENCH FAIL test=early_load t=1544.000ns smp_data is 00fd00e001a4ffbe... at edge 1544, 4 edges after the root sampled the core reset, expected zero until the first smp_valid
 
 Results
 -------

@@ -22,6 +22,7 @@ SESSION_SECONDS = 3600
 CLOCK_GATE = re.compile(r"^ICG")
 LINE = re.compile(r"^(SINK|PORT|MACRO) (\S+) (\S+) (\S+) (\S+) (\S+)$", re.MULTILINE)
 STATE = re.compile(r"^PARASITICS (routed|placed|none)$", re.MULTILINE)
+SPARES = re.compile(r"^SPARES (\d+) (\d+) (\d+)$", re.MULTILINE)
 
 # One session a corner. The database is routed or only placed: a routed one
 # is extracted with the kit's rules once, and its SPEF read at every corner;
@@ -124,9 +125,16 @@ proc ::port_registers {block skipped} {
 set port_cells [::port_registers $block $skipped]
 
 # ARRIVALS
+# A spare cell's clock pin is tied low, so the clock should reach none of
+# them; one that it reaches is counted apart and never taken as a sink.
+set spare_clocked 0
 foreach pin [all_registers -clock $clock -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_clocked
+    continue
+  }
   if {[string match ICG* $master]} {
     continue
   }
@@ -136,6 +144,18 @@ foreach pin [all_registers -clock $clock -clock_pins] {
   }
   puts "$kind [get_full_name $pin] $master [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]"
 }
+
+# SPARE CELLS
+set spare_flops 0
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    incr spare_flops [string match SDF* $master]
+    incr spare_gates [string match ICG* $master]
+  }
+}
+puts "SPARES $spare_flops $spare_gates $spare_clocked"
 """
 
 
@@ -165,7 +185,7 @@ def flow_settings(config, corner_keys):
     return values
 
 
-def session(label, work, text):
+def session(label, work, text, threads=THREADS):
     # openroad runs in the work folder, where extraction leaves its files
     script = os.path.abspath(os.path.join(work, f"{label}.tcl"))
     log = os.path.join(work, f"{label}.log")
@@ -173,13 +193,13 @@ def session(label, work, text):
         stream.write(text)
     with open(log, "w") as stream:
         try:
-            result = subprocess.run(["openroad", "-no_splash", "-threads", str(THREADS), "-exit", script],
+            result = subprocess.run(["openroad", "-no_splash", "-threads", str(threads), "-exit", script],
                                     stdout=stream, stderr=subprocess.STDOUT, timeout=SESSION_SECONDS, cwd=work)
         except subprocess.TimeoutExpired:
             raise CheckError(f"the {label} session ran past {SESSION_SECONDS} s, see {log}")
     with open(log) as stream:
         output = stream.read()
-    if result.returncode != 0 or re.search(r"^\[ERROR", output, re.MULTILINE):
+    if result.returncode != 0 or re.search(r"^(\[ERROR|Error)", output, re.MULTILINE):
         raise CheckError(f"the {label} session failed, see {log}")
     return output, log
 
@@ -208,7 +228,10 @@ def measure(output, log):
         raise CheckError(f"no register of the clock, see {log}")
     if not ports:
         raise CheckError(f"no register on a port path, see {log}")
-    return state[0], sinks, ports, macros
+    spares = SPARES.findall(output)
+    if len(spares) != 1:
+        raise CheckError(f"no count of the spare cells, see {log}")
+    return state[0], sinks, ports, macros, [int(count) for count in spares[0]]
 
 
 def main():
@@ -259,10 +282,13 @@ def main():
           f"{'extracted' if state == 'routed' else 'estimated'} parasitics")
     print(f"limits: insertion delay at most {INSERTION_PS:g} ps and skew at most {SKEW_PS:g} ps at the slow corner; "
           f"port deviation and slew reported only")
+    spare_flops, spare_gates, spare_clocked = results["slow"][4]
+    print(f"spare cells: {spare_flops} spare flip-flops and {spare_gates} spare clock gates not counted as sinks, "
+          f"clock pins tied low, {spare_clocked} reached by {options.clock}")
     print(" corner   sinks  insertion min/mean/max ps  skew ps  port regs  worst port deviation ps  max slew ps")
     misses = 0
     for corner, _ in CORNERS:
-        _, sinks, ports, macros = results[corner]
+        _, sinks, ports, macros, _ = results[corner]
         latencies = [latency for _, latency, _ in sinks]
         mean = statistics.fmean(latencies)
         worst_pin, worst_latency, _ = max(ports, key=lambda entry: abs(entry[1] - mean))

@@ -6,6 +6,7 @@ from netlist import Design, NetlistError, output_pins
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def sink_count(design, net):
@@ -60,6 +61,8 @@ def main():
     print(" loads  register")
     for loads, instance, cell_type in fanout[:options.top]:
         print(f"{loads:6d}  {instance}  ({cell_type})")
+    spares = [loads for loads, instance, _ in fanout if SPARE.match(instance)]
+    print(f"spare cells: {len(spares)} spare flip-flops counted among the registers, {sum(spares)} loads on them")
     largest, instance, _ = fanout[0]
     print(f"largest register fanout: {largest} loads ({instance})")
     over = [entry for entry in fanout if entry[0] > options.limit]

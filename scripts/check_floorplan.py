@@ -26,6 +26,11 @@ COLUMNS = [
     ("C", {"fakeram_256x64": 2}, "east"),
 ]
 CHAIN_CLOCKS = {0: "pclk", **{index: "clk" for index in range(1, 10)}}
+SPARE_GROUPS = 38            # 6 x 8 grid, none over a macro
+SPARE_ROLES = {"tie_low": "TIELOx1", "tie_high": "TIEHIx1", "flop_0": "SDFHx1", "flop_1": "SDFHx1",
+               "gate": "ICGx2", "nand_0": "NAND2x1", "nand_1": "NAND2x1", "nor_0": "NOR2x1", "nor_1": "NOR2x1",
+               "inv_0": "INVx1", "inv_1": "INVx1", "buf": "BUFx2", "aoi": "AOI21x1", "oai": "OAI21x1",
+               "xor": "XOR2x2", "ao22": "AO22x1"}
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER",
             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
 
@@ -33,6 +38,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 NON_SCAN = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 FIRST_STAGE = re.compile(r"(^|[/.])stage1(\\\[\d+\\\])?(\$|$)")
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+PORT_BUFFER = re.compile(r"^(input|output)_buffer_")
 
 
 class CheckError(Exception):
@@ -116,11 +123,21 @@ def check_utilisation(report, block, database):
         raise CheckError("the floorplan database has no core area")
     now = 0
     synthesis = 0
+    added = {"spare": [0, 0], "buffer": [0, 0]}
+    spare_groups = set()
     for instance in block.getInsts():
         master = instance.getMaster()
         if PHYSICAL_ONLY.match(master.getName()):
             continue
         area = master.getWidth() * master.getHeight()
+        spare = SPARE.match(instance.getName())
+        kind = "spare" if spare else "buffer" if PORT_BUFFER.match(instance.getName()) else None
+        if kind:
+            added[kind][0] += 1
+            added[kind][1] += area
+            if spare:
+                spare_groups.add(spare.group(1))
+            continue
         now += area
         twin = re.sub(r"^SDFH(x[123]_)", r"DFFHQN\1", master.getName())
         if twin != master.getName():
@@ -135,6 +152,14 @@ def check_utilisation(report, block, database):
                 f"{before_scan:.1f}% of the {microns(block, core[2] - core[0]):.2f} x "
                 f"{microns(block, core[3] - core[1]):.2f} um core at synthesis (target {UTILISATION:g} "
                 f"+- {UTILISATION_TOLERANCE:g}), {with_scan:.1f}% with scan flip-flops")
+
+    # Spare groups and port buffers are placed by the floorplan stage, not
+    # synthesised, so they stand apart from the figure above.
+    dbu_area = block.getDbUnitsPerMicron() ** 2
+    for kind, label in (("spare", f"spare cells: {len(spare_groups)} groups,"), ("buffer", "port buffers:")):
+        count, area = added[kind]
+        print(f"{label} {count} cells, {area / dbu_area:.1f} um2, {100.0 * area / core_area:.2f} points of utilisation, "
+              f"not in the figure at synthesis")
 
 
 # MACROS
@@ -211,6 +236,38 @@ def check_macros(report, block, database, settings):
         row_hits = sum(1 for row in rows if overlaps(row, ring))
         report.item(row_hits == 0, f"macro keep-out {plain(instance.getName())}",
                     f"{row_hits} rows within {settings['MACRO_ROWS_HALO_X']} x {settings['MACRO_ROWS_HALO_Y']} um")
+
+
+# FIXED CELLS
+
+def check_fixed_cells(report, block):
+    core = rect(block.getCoreArea())
+    groups = {}
+    buffers = 0
+    loose = []
+    for instance in block.getInsts():
+        name = instance.getName()
+        spare = SPARE.match(name)
+        if spare:
+            groups.setdefault(int(spare.group(1)), {})[spare.group(2)] = instance.getMaster().getName().split("_ASAP7")[0]
+        elif PORT_BUFFER.match(name):
+            buffers += 1
+        else:
+            continue
+        box = rect(instance.getBBox())
+        inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
+        if instance.getPlacementStatus() != "FIRM" or not inside:
+            loose.append(f"{name} {instance.getPlacementStatus()}{'' if inside else ' outside the core'}")
+    incomplete = [index for index in range(SPARE_GROUPS) if groups.get(index) != SPARE_ROLES]
+    extra = sorted(set(groups) - set(range(SPARE_GROUPS)))
+    cells = sum(len(group) for group in groups.values())
+    report.item(not incomplete and not extra, "spare groups",
+                f"{SPARE_GROUPS - len(incomplete)} of {SPARE_GROUPS} groups complete, {cells} spare cells"
+                + (f", spare_{incomplete[0]} missing or incomplete" if incomplete else "")
+                + (f", spare_{extra[0]} not expected" if extra else ""))
+    report.item(buffers > 0 and not loose, "fixed cells",
+                f"{cells} spare cells and {buffers} port buffers, {len(loose)} not FIRM inside the core"
+                + "".join(f"\n    {item}" for item in loose[:20]))
 
 
 # PINS
@@ -336,15 +393,19 @@ def clock_root(iterm, cache):
 def check_chains(report, block, chains_file):
     flops = {}
     non_scan = []
+    spares = 0
     for instance in block.getInsts():
         master = instance.getMaster().getName()
-        if master.startswith("SDFH"):
+        if SPARE.match(instance.getName()):
+            spares += master.startswith("SDFH")
+        elif master.startswith("SDFH"):
             flops[instance.getName()] = instance
         elif NON_SCAN.match(master):
             non_scan.append(plain(instance.getName()))
     report.item(bool(flops) and not non_scan, "full scan",
                 f"{len(flops)} scan flip-flops, {len(non_scan)} other flip-flops or latches"
-                + (f", e.g. {non_scan[0]}" if non_scan else ""))
+                + (f", e.g. {non_scan[0]}" if non_scan else "")
+                + f", {spares} spare flip-flops not counted, they stay out of the chains")
 
     cache = {}
     chained = {}
@@ -432,6 +493,7 @@ def main():
         check_outline(report, placed)
         check_utilisation(report, floorplan, floorplan_db)
         check_macros(report, placed, placed_db, settings)
+        check_fixed_cells(report, placed)
         check_pins(report, placed)
         check_layers(report, settings)
         if options.no_chains:

@@ -10,6 +10,7 @@ import tomllib
 FIGURE = re.compile(r"^FIGURE latency_cycles (\d+)\s*$", re.MULTILINE)
 CLOCK_GATE = re.compile(r"\b(ICGx[0-9p]+(?:DC)?_ASAP7_75t_(?:L|R|SL))\b")
 PHYSICAL_ONLY = re.compile(r"\b((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(?:L|R|SL))\b")
+SPARE_CELL = re.compile(r"^\s*(\w+)\s+(spare_\d+_\w+)\s*\(", re.MULTILINE)
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
 THREADS = 4
@@ -65,6 +66,12 @@ def own_models(sources, path):
         for name in sorted(physical):
             stream.write(f"module {name} ();\nendmodule\n")
     return path
+
+
+def spare_cells(path):
+    # cell type of each spare_* instance in a netlist
+    with open(path) as stream:
+        return {instance: cell_type for cell_type, instance in SPARE_CELL.findall(stream.read())}
 
 
 def cell_models(work):
@@ -182,10 +189,12 @@ def main():
         netlist_figure, netlist_passed = simulate(
             "netlist", options.work, bench, [options.netlist, cells, netlist_own] + models + bench_files,
             bench.get("inc", []), define_list(bench.get("defines")), plusargs, timescale)
+        spares = spare_cells(options.netlist)
     except CheckError as error:
         print(f"check_latency: ERROR {error}")
         return 2
 
+    print(f"spare cells: {len(spares)} spare_* cells simulated in the netlist run, they drive nothing")
     if rtl_figure is None or netlist_figure is None or not rtl_passed or not netlist_passed:
         print("check_latency: FAIL a run gave no latency figure or did not pass")
         return 1

@@ -4,7 +4,7 @@ import re
 import subprocess
 import sys
 
-from check_latency import CheckError, cell_models, existing, own_models, read_json, read_toml
+from check_latency import CheckError, cell_models, existing, own_models, read_json, read_toml, spare_cells
 from netlist import NetlistError, parse
 
 SHIFT_PERIOD_NS = 10.0        # scan shift mode, both clocks
@@ -104,7 +104,8 @@ def read_chains(path, ports, top):
         try:
             entry = {"index": int(chain["chain"]), "clock": chain["clock"],
                      "scan_in": port_bit(chain["scan_in"], ports), "scan_out": port_bit(chain["scan_out"], ports),
-                     "length": int(chain["length"]), "inversions": int(chain["inversions"])}
+                     "length": int(chain["length"]), "inversions": int(chain["inversions"]),
+                     "spares": sum(1 for flop in chain.get("flops", []) if str(flop).startswith("spare_"))}
         except (KeyError, TypeError, ValueError) as error:
             raise CheckError(f"{path}: cannot read chain {chain.get('chain') if isinstance(chain, dict) else chain}: "
                              f"{error}")
@@ -197,6 +198,7 @@ def main():
         if options.scan_enable not in ports:
             raise CheckError(f"{netlist} has no {options.scan_enable} port")
         chains = read_chains(options.chains, ports, top.name)
+        spare_flops = [name for name, cell_type in spare_cells(netlist).items() if cell_type.startswith("SDF")]
 
         # BENCH
         bench = os.path.join(options.work, "scan_bench.sv")
@@ -237,6 +239,8 @@ def main():
     # REPORT
     print(f"check_scan_shift: {options.design}, {len(chains)} chains, {EXTRA_SHIFTS} bits compared after each "
           f"chain's length, {SHIFT_PERIOD_NS:g} ns shift clock")
+    print(f"spare cells: {len(spare_flops)} spare flip-flops in the netlist, not shifted, "
+          f"{sum(chain['spares'] for chain in chains)} of them listed in a chain")
     print(" chain  clock  length  inverts  compared  errors")
     misses = 0
     for position, chain in enumerate(chains):

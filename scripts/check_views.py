@@ -577,6 +577,7 @@ def main():
         if missing:
             raise CheckError(f"missing views {missing} in {options.views}")
         print(f"check_views: {options.views} against {options.notes}, tolerance {TOLERANCE_PS:g} ps")
+        print("spare cells: not counted, the views are read at the ports and the spare cells reach none")
 
         ports = netlist_ports(read_text(os.path.join(options.views, "mpr.v"), "netlist"))
         check_chains(options.views, ports, misses)

@@ -1,7 +1,10 @@
 import argparse
+import re
 import sys
 
 from netlist import PHYSICAL_ONLY, STANDARD_CELL, Design, NetlistError
+
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def main():
@@ -17,16 +20,20 @@ def main():
         return 2
 
     # CELLS BY FLAVOUR
-    # Taps, fillers and decaps carry no logic and are left out of the count.
+    # Taps, fillers and decaps carry no logic and are left out of the count,
+    # and so are the spare cells, which would only dilute the share.
     flavours = {"L": 0, "R": 0, "SL": 0, "SRAM": 0}
     macros = 0
     physical = 0
-    for cell_type, _ in design.cells.values():
+    spares = {}
+    for instance, (cell_type, _) in design.cells.items():
         match = STANDARD_CELL.search(cell_type)
         if match is None:
             macros += 1
         elif PHYSICAL_ONLY.match(cell_type):
             physical += 1
+        elif SPARE.match(instance):
+            spares[match.group(1)] = spares.get(match.group(1), 0) + 1
         else:
             flavours[match.group(1)] += 1
     cells = sum(flavours.values())
@@ -37,8 +44,11 @@ def main():
     # REPORT
     share = 100.0 * flavours["SL"] / cells
     print(f"check_vt: {options.netlist}, {cells} standard cells ({macros} macros, {physical} physical-only cells not counted)")
-    for name, label in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"), ("SRAM", "SRAM")):
+    labels = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
+    for name, label in labels.items():
         print(f"{label:>5} {flavours[name]:8d} {100.0 * flavours[name] / cells:6.1f}%")
+    print(f"spare cells: {sum(spares.values())} spare_* cells not counted in the share"
+          + "".join(f", {count} {labels[flavour]}" for flavour, count in sorted(spares.items())))
     if share > options.limit:
         print(f"check_vt: FAIL SLVT share {share:.1f}% is above {options.limit:g}%")
         return 1

@@ -4,7 +4,7 @@ import re
 import subprocess
 import sys
 
-from check_latency import CheckError, cell_models, existing, own_models, read_json, read_toml
+from check_latency import CheckError, cell_models, existing, own_models, read_json, read_toml, spare_cells
 
 BUILD_SECONDS = 1800
 RUN_SECONDS = 3600
@@ -289,9 +289,11 @@ def main():
         # SOURCES
         # Icarus keeps every variable at X until it is assigned, so flip-flops
         # and the macro models' arrays start unknown.
+        spares = {}
         if options.netlist:
             sources = existing([options.netlist], "netlist")
             sources += [cell_models(work), own_models(sources, os.path.join(work, "own_cells.sv"))]
+            spares = spare_cells(options.netlist)
         else:
             sources = existing(design.get("files", []), "RTL files")
             sources += [own_models(sources, os.path.join(work, "own_cells.sv"))]
@@ -322,6 +324,7 @@ def main():
     core_cycles, apb_cycles, reads, samples = (int(value) for value in summary.groups())
     print(f"check_xprop: {label}, {core_cycles} clk cycles and {apb_cycles} pclk cycles checked, "
           f"{reads} reads, {samples} sample words ({run_log})")
+    print(f"spare cells: {len(spares)} spare_* cells in the {label} run, not sampled, their outputs are open")
     for line in UNKNOWN.findall(output):
         print(f"  unknown: {line}")
     if samples == 0 or reads < READS:

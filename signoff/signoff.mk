@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_OWN = build/signoff/own
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
-OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree
+OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -60,3 +60,13 @@ own-xprop: $(SIGNOFF_NETLIST)
 
 own-clock-tree: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/check_clock_tree.py $< --work $(SIGNOFF_OWN)/clock_tree
+
+own-port-wires: $(SIGNOFF_DATABASE)
+	$(PYTHON) scripts/check_port_wires.py $<
+
+# The die drives clk from its own tree: hold, setup and skew are timed on
+# sign-off's layout and parasitics with the clk pin's slew swept from a sharp
+# edge to the specification's 60 ps.
+own-clock-slew: $(SIGNOFF_DATABASE)
+	$(PYTHON) scripts/clock_slew_sweep.py $(SIGNOFF_OUT)/layout/final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef --work $(SIGNOFF_OWN)/clock_slew --table $(SIGNOFF_OWN)/clock_slew.tsv

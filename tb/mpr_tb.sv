@@ -256,6 +256,7 @@ module mpr_tb;
   int      apb_releases     = 0;
   bit      valid_known      = 1'b0;  // from the first release of rst_n
   bit      data_known       = 1'b0;  // from the first smp_valid after a core reset
+  bit      data_zero        = 1'b0;  // from the fourth edge of a core reset to its first smp_valid
   bit      valid_reported   = 1'b0;
   bit      data_reported    = 1'b0;
   int      apb_low_edges    = 0;
@@ -845,12 +846,20 @@ module mpr_tb;
       return;
     end
     if (core_in_reset && edge_count >= reset_low_edge) begin
-      hold_check = 1'b0;
       data_known = 1'b0;
     end
+    if (core_in_reset && edge_count >= reset_low_edge + 3) begin
+      hold_check = 1'b0;
+    end
     due = pulse_due(edge_count, frame, base);
+
+    // Armed by the edge count alone, because a reset of the minimum four edges has ended by then.
+    if (edge_count == reset_low_edge + 4) begin
+      data_zero = 1'b1;
+    end
     if (due && !core_in_reset) begin
       data_known = 1'b1;
+      data_zero  = 1'b0;
     end
     if (valid_known && !valid_reported && $isunknown(smp_valid)) begin
       valid_reported = 1'b1;
@@ -859,6 +868,12 @@ module mpr_tb;
     if (data_known && !data_reported && $isunknown(smp_data)) begin
       data_reported = 1'b1;
       fail($sformatf("smp_data has unknown bits at edge %0d: %h", edge_count, smp_data));
+    end
+    // one report per reset
+    if (data_zero && smp_data !== '0) begin
+      data_zero = 1'b0;
+      fail($sformatf("smp_data is %h at edge %0d, %0d edges after the root sampled the core reset, expected zero until the first smp_valid",
+                     smp_data, edge_count, edge_count - reset_low_edge));
     end
     if (smp_valid !== due) begin
       fail($sformatf("smp_valid is %b at edge %0d, expected %b%s", smp_valid, edge_count, due,
