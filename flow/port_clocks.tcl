@@ -173,11 +173,16 @@ foreach inst $registers {
   [$inst findITerm CLK] connect [lindex $best 0]
   dict incr added [lindex $best 0]
 
-  # a long-wire buffer left without loads goes too
+  # A long-wire buffer left without loads goes too, by remove_buffers, so
+  # that the resizer's list of drivers stays current (see flow/scan_order.tcl).
   if {[$old_net getITermCount] == 1} {
     set dead [::net_driver $old_net]
-    odb::dbInst_destroy $dead
-    odb::dbNet_destroy $old_net
+    set dead_name [$dead getName]
+    estimate_parasitics -placement
+    remove_buffers $dead_name
+    if {[$block findInst $dead_name] != "NULL"} {
+      error "port_clocks: remove_buffers kept $dead_name"
+    }
   }
   incr moved
   puts [format "port_clocks: %s at %+.1f ps from the mean, moved to %s (%+.1f ps)" $name \

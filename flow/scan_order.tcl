@@ -146,14 +146,54 @@ dict for {index chain} $chains {
   $buffer_input disconnect
   $buffer_input connect $previous_net
 }
-set count [llength [$block getInsts]]
-foreach name [lsort -unique $old_nets] {
-  set net [$block findNet $name]
-  if {$net != "NULL"} {
-    scan_remove_dead_drivers $net
+# The dead buffers go through remove_buffers, which keeps the resizer's
+# list of drivers current. Destroyed in the database alone, they left stale
+# pins in that list, and the next repair_design took a new buffer's input
+# for a driver and stopped with ORD-2018.
+proc ::scan_dead_buffers {names} {
+  set block [ord::get_db_block]
+  set dead {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getBTermCount] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach inst $drivers {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        error "scan_order: [$inst getName] drives nothing after the restitch and is not a repair buffer"
+      }
+      lappend dead [$inst getName]
+    }
   }
+  return [lsort -unique $dead]
 }
-set removed [expr {$count - [llength [$block getInsts]]}]
+
+set removed 0
+set dead [::scan_dead_buffers $old_nets]
+while {[llength $dead] > 0} {
+  set inputs [lmap name $dead { [[[$block findInst $name] findITerm A] getNet] getName }]
+  estimate_parasitics -placement
+  remove_buffers {*}$dead
+  foreach name $dead {
+    if {[$block findInst $name] != "NULL"} {
+      error "scan_order: remove_buffers kept $name"
+    }
+  }
+  incr removed [llength $dead]
+  set dead [::scan_dead_buffers $inputs]
+}
 global_connect
 
 scan_write_chains $block $chains [file join $::env(RESULTS_DIR) 4_chains.json]
