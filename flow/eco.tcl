@@ -37,8 +37,12 @@ if {[llength [get_lib_cells */BUFx2_ASAP7_75t_R]] != [llength $::env(CORNERS)]} 
   error "eco: the RVT cells have no timing at every corner (ASAP7_USE_VT must name RVT for this stage)"
 }
 
-# the twin of an LVT cell in another flavour (R or SL), or "" if none
+# the twin of an LVT cell in another flavour (R or SL), or "" if none.
+# The port buffers are dont_touch and keep their cells.
 proc ::vt_twin {inst flavour} {
+  if {[$inst isDoNotTouch]} {
+    return ""
+  }
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$flavour" twin]} {
     return ""
@@ -244,7 +248,7 @@ for {set round 0} {$round < 20} {incr round} {
         break
       }
       set slack [get_property $pin slack_max]
-      if {$slack > $best_slack && ([::vt_twin $dbinst R] ne "" || [string match *_ASAP7_75t_SL $master])} {
+      if {$slack > $best_slack && ![$dbinst isDoNotTouch] && ([::vt_twin $dbinst R] ne "" || [string match *_ASAP7_75t_SL $master])} {
         set best $dbinst
         set best_slack $slack
       }
