@@ -89,7 +89,10 @@ source $::env(MPR_ROOT)/flow/port_clocks.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# then hold on the input paths with a margin of their own (flow/port_hold.tcl)
 repair_timing_helper
+source $::env(MPR_ROOT)/flow/port_hold.tcl
+::port_hold_repair "tree stage"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,5 +23,19 @@ if {$added > 0} {
   write_guides $::env(RESULTS_DIR)/route.guide
 }
 
+# INPUT HOLD ON THE GLOBAL ROUTES
+# Hold on the input paths is repaired again with its own margin (see
+# flow/port_hold.tcl), and the new buffers are legalised and routed.
+set ::clock_tree_built 1
+source $::env(MPR_ROOT)/constraints/mpr.sdc
+estimate_parasitics -global_routing
+source $::env(MPR_ROOT)/flow/port_hold.tcl
+::port_hold_repair "global routes"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_hold.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # REPORT
 source $::env(MPR_ROOT)/flow/report_timing.tcl
