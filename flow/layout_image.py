@@ -18,6 +18,7 @@ UNITS += [
     ("stream", r"^u_stream/", "#ff7f0e"),
     ("crossings", r"^u_cdc/", "#8c564b"),
     ("APB", r"^u_apb/", "#e6b800"),
+    ("spare cells", r"^spare_\d+_", "#000000"),
     ("sample port and resets", r"^u_render/(u_port_gate/|u_reset_leaf/)?[^/]+$|^u_(core|apb)_reset/|^[^/]+$", "#404040"),
 ]
 BUFFERS = ("clock and repair buffers", "#c8c8c8")
