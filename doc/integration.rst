@@ -73,7 +73,7 @@ enter at the north edge, and each has its own tree inside the block from
 its pin. The die balances its own trees to the insertion delays below.
 
 - Each register's latency is taken from the clock pin, midway between its early and late arrival, with the corner's derates.
-- The pin sees the slew that BUFx2_ASAP7_75t_L gives on the pin's net, as in sign-off: 84 ps rising on ``clk`` and 54 ps on ``pclk`` at SS, 41 ps and 27 ps at FF (run r10). A sharper edge shortens the tree, by 17 ps on ``clk`` at SS for an ideal one (run r04).
+- The pin sees the slew that BUFx2_ASAP7_75t_L gives on the pin's net, as in sign-off: 90 ps rising on ``clk`` and 52 ps on ``pclk`` at SS, 44 ps and 27 ps at FF (run r12). A sharper edge shortens the tree, by 17 ps on ``clk`` at SS for an ideal one (run r04). The die's own edge is covered under `Clock edge at the pin`_.
 - Port registers are the flip-flops that a functional port reaches or that reach one, scan ports aside.
 - ``make views`` writes these figures to ``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``.
 
@@ -89,59 +89,123 @@ its pin. The die balances its own trees to the insertion delays below.
    * - ``clk``
      - SS
      - all 8,468
-     - 365.3
-     - 370.8
-     - 384.4
+     - 377.2
+     - 385.4
+     - 401.1
    * - ``clk``
      - SS
      - 685 port registers
-     - 367.1
-     - 371.3
-     - 381.2
+     - 381.4
+     - 386.4
+     - 391.3
    * - ``clk``
      - FF
      - all 8,468
-     - 210.9
-     - 218.4
-     - 234.9
+     - 219.7
+     - 226.4
+     - 243.1
    * - ``clk``
      - FF
      - 685 port registers
-     - 213.9
-     - 219.7
-     - 231.6
+     - 223.1
+     - 227.5
+     - 238.0
    * - ``pclk``
      - SS
      - all 122
-     - 123.5
-     - 125.1
-     - 127.2
+     - 122.8
+     - 124.6
+     - 126.8
    * - ``pclk``
      - SS
      - 50 port registers
-     - 123.9
-     - 125.8
-     - 127.2
+     - 122.8
+     - 124.9
+     - 126.8
    * - ``pclk``
      - FF
      - all 122
-     - 73.1
-     - 74.6
-     - 76.8
+     - 73.2
+     - 74.8
+     - 76.9
    * - ``pclk``
      - FF
      - 50 port registers
-     - 73.6
-     - 75.1
-     - 76.8
+     - 73.3
+     - 74.8
+     - 76.0
 
-These are the release run's figures (run r10, release 1.0, after its ECO
+These are the release run's figures (run r12, release 1.1, after its ECO
 stage), as ``make views`` wrote them to ``mpr_clocks_slow.rpt`` and
 ``mpr_clocks_fast.rpt``. The nine SRAM clock pins are not registers and
-are left out; they lie within the registers' spread (398.2 to 403.3 ps
-at SS against the registers' 392.3 to 411.5 ps, both as
+are left out; they lie within the registers' spread (411.7 to 418.1 ps
+at SS against the registers' 405.3 to 429.2 ps, both as
 ``scripts/check_clock_tree.py`` measures them, which counts from the clock
-port's assumed driver and so reads later than the table).
+port's assumed driver and so reads later than the table). The 76 spare
+flip-flops and 38 spare clock gates have their clock pins tied low and
+are reached by no clock.
+
+Clock edge at the pin
+---------------------
+
+Sign-off drives ``clk`` from the assumed BUFx2, while the die drives it from
+its own tree with its own edge. ``scripts/clock_slew_sweep.py`` times the
+routed block with its extracted parasitics in ``func`` mode with the
+``clk`` pin's transition set from 0 to 60 ps (the specification's clock
+slew limit) in place of the driver. Run r12, release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` slew at the pin (ps)
+     - Hold at SS (ps)
+     - Setup at SS (ps)
+     - Skew at SS (ps)
+     - Hold at FF (ps)
+     - Setup at FF (ps)
+     - Skew at FF (ps)
+   * - 0
+     - +8.4
+     - +30.7
+     - 24.0
+     - +3.0
+     - +245.7
+     - 23.4
+   * - 20
+     - +9.4
+     - +30.1
+     - 24.0
+     - +3.0
+     - +246.7
+     - 23.4
+   * - 40
+     - +9.2
+     - +29.7
+     - 24.0
+     - +3.0
+     - +246.6
+     - 23.4
+   * - 60
+     - +10.0
+     - +29.3
+     - 24.0
+     - +3.0
+     - +247.2
+     - 23.4
+   * - assumed BUFx2 (90 ps at SS, 44 ps at FF)
+     - +5.2
+     - +24.5
+     - 24.0
+     - +3.0
+     - +244.2
+     - 23.4
+
+The 10, 30 and 50 ps points lie between their neighbours. The block's
+timing holds for any ``clk`` transition at the pin from 0 to 60 ps. Hold
+at FF stays at +3.0 ps at every point, on a path between two lanes' scan
+flip-flops, so the block keeps its hold margin of 5 ps in the flow. The
+slew changes the tree's insertion delay (361.1 to 373.2 ps earliest at
+SS), not its skew, and the die's tree must count that insertion in.
 
 Resets and alignment
 --------------------
@@ -207,9 +271,9 @@ clock, and an output delay of the budget less that mean.
 The models are nominal within their corner, and the die must allow for
 what they leave out:
 
-- OpenSTA sets the derates aside while it writes a model, so the block's 5% OCV is not in it. In run r10 the derates took up to 36 ps of setup slack and 34 ps of hold slack from a port at SS, and 21 ps and 20 ps at FF.
-- A model holds one clock-to-output for each edge, the latest. The earliest comes sooner, most on ``prm_ready``, which has two source registers: by 38 ps at SS and 23 ps at FF, and by up to 22 ps on ``smp_data`` and ``scan_out[9]`` (run r10). Hold at the die's receiving registers must allow for it.
-- A model's pin is a lumped capacitance, so the delay of a long port wire inside the block is not in it. In run r10 eight inputs reach their first cell 50 to 81 um from the pin (``apb_psel``, ``apb_penable``, ``apb_pwdata[0]``, ``apb_pwdata[2]``, ``apb_pwdata[3]``, ``scan_in[4]``, ``scan_in[5]``, ``scan_in[9]``), and their models read hold up to 7.7 ps later and setup up to 7.0 ps earlier than the block's own timing. The die must keep 8 ps of hold margin at those inputs beyond what the models show.
+- OpenSTA sets the derates aside while it writes a model, so the block's 5% OCV is not in it. In run r12 the derates took up to 39 ps of setup slack and 34 ps of hold slack from a port at SS, and 23 ps and 20 ps at FF.
+- A model holds one clock-to-output for each edge, the latest. The earliest comes sooner, most on ``prm_ready``, which has two source registers: by 28 ps at SS and 22 ps at FF, and by up to 26 ps on ``scan_out[8]`` and 23 ps on ``smp_data`` (run r12). Hold at the die's receiving registers must allow for it.
+- A model's pin is a lumped capacitance, so the delay of a long port wire inside the block would not be in it. Every switching port therefore has a buffer of its own at its pin (see the specification's port buffers), and its first or last cell stands within 5 um of the row nearest the pin. In run r12 the longest such wire is 22.2 um, on the west pins over the column A macros, whose nearest row is 19.9 um away, against 81 um on ``scan_in[5]`` in run r10 before the port buffers.
 
 For these reasons the die signs off its timing flat, with ``mpr.v`` and the
 corner's SPEF for each instance, and uses the models for planning and for
@@ -246,7 +310,7 @@ apart, at these bump centres in block coordinates:
 
 Every centre lies on an M9 supply pin of its own rail, where it crosses an
 M8 strap of that rail. With that feed the block's own static drop was
-2.10% on ``VDD`` and 2.55% on ``VSS`` (run r10, release 1.0), against the
+2.06% on ``VDD`` and 2.55% on ``VSS`` (run r12, release 1.1), against the
 specification's 3% per rail. The drop of the die's bumps, redistribution
 and package comes on top, so the die must hold its share above the bumps
 to 0.45% of the supply or less, or feed the block more densely.
@@ -254,8 +318,8 @@ to 0.45% of the supply or less, or feed the block more densely.
 Power
 -----
 
-One instance draws 86.1 mW at TT on the workload run, of which 44.6 mW is
-in the SRAMs and 13.5 mW in the clock tree (run r10, release 1.0), so
+One instance draws 85.9 mW at TT on the workload run, of which 44.5 mW is
+in the SRAMs and 13.3 mW in the clock tree (run r12, release 1.1), so
 four draw about 344 mW. This is an estimate,
 since the SRAM views exist only for the typical corner. The IR analysis
 took 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per
@@ -276,7 +340,7 @@ as traced in the final netlist, to ``mpr_chains.rpt``.
    * - Chain
      - Ports
      - Clock
-     - Flip-flops (r10)
+     - Flip-flops (r12)
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
@@ -320,17 +384,15 @@ after the ECO stage, then reads them back as the die would.
    * - ``mpr_clocks_slow.rpt``, ``mpr_clocks_fast.rpt``, ``mpr_chains.rpt``
      - insertion delays and scan chains, as given above
 
+- ``mpr.v`` and the GDS hold the 38 spare-cell groups (``spare_<group>_<role>``, see the specification's spare cells) with every input on its group's TIELO and every output open. They reach no port, so the models and the LEF do not show them. A fix in the metal layers alone takes its cells from the nearest group.
 - Each corner's views come from sessions with only that corner loaded. With several corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the die.
 - A model is written from its mode's constraints without ``set_driving_cell`` and ``set_load``. The model would otherwise count the port driver into every arc from that port, clock pins included, and an output's 10 fF into its clock-to-output before the die adds its own load. Each input keeps the slew of the assumed driver.
 - The models hold ``scan_en`` low, as the ``func`` sign-off mode does, and still time the scan ports, since the kit's scan input checks do not depend on the scan enable. A model's arcs do not depend on the clock period, so the same models serve scan shift at 10 ns.
 - There is no ``shift`` model. With ``scan_en`` held high, OpenSTA passes no clock edge through a clock gate, so a ``shift`` model would lose every port whose register sits behind a gate (11 of the 20 scan ports in run r04).
 - The read-back places the LEF in an empty die and checks the pin table above against it, and that the obstructions cover every SRAM macro of the GDS on M1 to M7. It loads each model in OpenSTA under the budget table above and compares every port's setup and hold slack with the block's own nominal timing on its netlist and SPEF, and an output's hold at its latest clock-to-output. A difference over 5 ps, a missing view or a port without a budget fails ``make views``. It also prints what the derates take and where the earliest clock-to-output comes sooner.
 
-On the release layout (run r10) the read-back fails on 17 of its 1,848
-port checks (462 setup and 462 hold checks at each corner), all on the
-eight inputs named above, by 5.0 to 7.7 ps: the models read their hold
-later and their setup earlier than the block. The other checks agree
-within 5 ps. The scan outputs, which missed by up to 28 ps in runs r04
-and r05, now agree: since commit 5c44dee a buffer stands at each scan
-output pin. A buffer at each of those inputs' pins would remove the
-remaining error; it needs a new placement, and no run has it yet.
+On the release layout (run r12) the read-back passes. Its 1,848 port
+checks (462 setup and 462 hold checks at each corner) agree within 1.7 ps
+(setup of ``prm_data[31]`` at SS). In run r10, before the port buffers, 17
+of them missed by 5.0 to 7.7 ps on eight inputs whose first cell stood 50
+to 81 um from the pin.

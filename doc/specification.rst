@@ -430,6 +430,7 @@ Power, clock and threshold voltage
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
 - The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes: the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows), and a data-path cell of a hold miss goes to RVT where its setup slack allows. Only what the swaps leave goes to buffers and the router.
+- Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 40 ps, in the tree and global-route stages. An input path's hold counts from the registers' mean clock arrival to its own register's arrival, and in run r11 that difference moved by 38 ps between the global routes and the extracted layout. Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
 
 RTL freeze
 ----------

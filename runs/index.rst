@@ -119,6 +119,26 @@ those views are typical only.
      - 0
      - 58,127
      - 8,170
+   * - r11 port buffers and spare cells
+     - e85c68d, ECO stage 821c36d
+     - ECO stage, stopped (machine lost); sign-off of the layout before the ECO stage
+     - +26.5 (sign-off, before the ECO)
+     - 0
+     - -33.3 (sign-off, SS, before the ECO)
+     - 0
+     - 0 (detailed routing)
+     -
+     -
+   * - r12 input hold margin, release 1.1
+     - d36a141
+     - GDS, views, release run; SIGNOFF PASS
+     - +24.5 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0
+     - 59,097
+     - 8,281
 
 Records
 -------
@@ -135,7 +155,9 @@ Records
    r08-chain-ends
    r09-tree-rebalanced
    r10-vt-swap-eco
+   r11-port-buffers
+   r12-input-hold-margin
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r10 (release
-1.0).
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r12 (release
+1.1).
