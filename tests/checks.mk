@@ -7,6 +7,17 @@ define expect_exit
 	echo "$(1) $(2): exit $$status, expected $(3)"; test $$status -eq $(3)
 endef
 
+# The layout fingerprint needs the klayout module, and its GDS cases are
+# generated under build/ because no GDS is kept in the repository.
+FINGERPRINT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+FINGERPRINT_CASES = build/fingerprint
+FINGERPRINT = $(FINGERPRINT_CASES)/case.fingerprint
+
+define expect_fingerprint
+	$(FINGERPRINT_PYTHON) scripts/layout_fingerprint.py $(1); status=$$?; \
+	echo "layout_fingerprint.py $(1): exit $$status, expected $(2)"; test $$status -eq $(2)
+endef
+
 .PHONY: check-tests
 check-tests:
 	$(call expect_exit,check_fanout.py,fanout_merged_clone.v,1)
@@ -32,3 +43,12 @@ check-tests:
 	$(call expect_exit,check_port_wires.py,port_wires_near.def,0)
 	$(call expect_exit,check_port_wires.py,port_wires_unplaced_pin.def,2)
 	$(call expect_exit,check_port_wires.py,netlist_unreadable.v,2)
+	$(FINGERPRINT_PYTHON) tests/cases/fingerprint_layout.py $(FINGERPRINT_CASES)
+	$(call expect_fingerprint,write $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_case.def -o $(FINGERPRINT),0)
+	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_case.def,0)
+	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_reordered.gds tests/cases/fingerprint_case.def,0)
+	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_moved.gds tests/cases/fingerprint_case.def,1)
+	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_cell_moved.def,1)
+	$(call expect_fingerprint,check $(FINGERPRINT) tests/cases/netlist_unreadable.v tests/cases/fingerprint_case.def,2)
+	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_truncated.def,2)
+	$(call expect_fingerprint,check tests/cases/netlist_unreadable.v $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_case.def,2)
