@@ -18,6 +18,22 @@ define expect_fingerprint
 	echo "layout_fingerprint.py $(1): exit $$status, expected $(2)"; test $$status -eq $(2)
 endef
 
+# The patch window check reads its draws with the klayout module too, and
+# they are generated under build/ as well. An uncaught error also exits
+# with 1, so every case must print its own reason besides its exit code.
+PATCH_WINDOWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+PATCH_WINDOWS_CASES = build/patch_windows
+PATCH_WINDOWS_START = tests/cases/patch_windows_start.def
+PATCH_WINDOWS_PATCHED = tests/cases/patch_windows_patched.def
+PATCH_WINDOWS_COVERED = patch windows no passing draw checked: 0:
+PATCH_WINDOWS_SPARE_MISSED = patch windows no passing draw checked: 1: 3,1
+
+define expect_patch_windows
+	$(PATCH_WINDOWS_PYTHON) eco/patch_windows.py $(1) > $(PATCH_WINDOWS_CASES)/output.txt 2>&1; status=$$?; \
+	cat $(PATCH_WINDOWS_CASES)/output.txt; echo "patch_windows.py $(1): exit $$status, expected $(2)"; \
+	test $$status -eq $(2) && grep -qF '$(3)' $(PATCH_WINDOWS_CASES)/output.txt || { echo "expected a line with: $(3)"; false; }
+endef
+
 .PHONY: check-tests
 check-tests:
 	$(call expect_exit,check_fanout.py,fanout_merged_clone.v,1)
@@ -52,3 +68,17 @@ check-tests:
 	$(call expect_fingerprint,check $(FINGERPRINT) tests/cases/netlist_unreadable.v tests/cases/fingerprint_case.def,2)
 	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_truncated.def,2)
 	$(call expect_fingerprint,check tests/cases/netlist_unreadable.v $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_case.def,2)
+	rm -rf $(PATCH_WINDOWS_CASES)
+	$(PATCH_WINDOWS_PYTHON) tests/cases/patch_windows_draws.py $(PATCH_WINDOWS_CASES)
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --json $(PATCH_WINDOWS_CASES)/findings.json,0,windows holding the patch: 6:)
+	diff tests/cases/patch_windows_findings.json $(PATCH_WINDOWS_CASES)/findings.json
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/covered,0,$(PATCH_WINDOWS_COVERED))
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/spare_missed,1,$(PATCH_WINDOWS_SPARE_MISSED))
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/spare_missed $(PATCH_WINDOWS_CASES)/spare_only,0,$(PATCH_WINDOWS_COVERED))
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/drc_failed,1,drc_failed: drc fail)
+	$(call expect_patch_windows,tests/cases/netlist_unreadable.v $(PATCH_WINDOWS_PATCHED),2,unreadable: tests/cases/netlist_unreadable.v)
+	$(call expect_patch_windows,tests/cases/port_wires_near.def tests/cases/port_wires_near.def,2,0 nets and 0 components read)
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/no_report,2,no_report/report.json: no drc check)
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/no_streams,2,no_streams: no drc folder)
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc $(PATCH_WINDOWS_CASES)/bad_stream,2,bad_stream/drc/window1.gds)
+	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --drc,2,expected at least one argument)
