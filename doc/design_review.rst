@@ -113,3 +113,44 @@ Second review
      - medium
      - Clones are made for 31 functional loads, and the fanout check also runs on the stitched netlist.
      - ``scripts/check_fanout.py`` on the stitched placed netlist in CI (31 loads at most) and on the final netlist of run r04
+
+Release 1.2 change review
+-------------------------
+
+The late change of release 1.2 (refused epoch strobes counted, ``ID``
+version 2) was reviewed as a plan before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An epoch accepted before all its records are written is too short for them, but the new count sees only strobes less than two frames apart, so the integrator could read a zero count as proof that every epoch was long enough.
+     - medium
+     - The interface specification, the integration notes and the reason for the change state that the count covers refused strobes only and that the shortest epoch (R + 2 frames) stays the geometry engine's to keep.
+     - ``doc/interface.rst`` (Epochs, Refused strobes) and ``doc/integration.rst``; bench ``epoch_timing``, whose strobes accepted with no record waiting leave the count unchanged
+   * - C2
+     - Editing ``rtl/`` in place would leave no way to rebuild release 1.1's database, which the metal-only patch needs as its start.
+     - high
+     - The RTL, bench and model change is ``eco/release_1_2.patch``, which make applies to a copy under ``build/eco``. The frozen sources and flow scripts are unchanged, and ``make signoff RELEASE=1.1`` still builds and signs off release 1.1.
+     - run r13: the rebuilt database matches release 1.1's fingerprint
+   * - C3
+     - ``[frozen]`` compares the patched layout with a rebuild of release 1.1, which could differ from the layout that was released, and the metal change would then fit a base that was never made.
+     - high
+     - ``runs/release_1_1.fingerprint`` records release 1.1's GDS layer by layer and its DEF section by section, and the patch stage stops unless the rebuilt start matches it.
+     - ``scripts/layout_fingerprint.py`` cases in CI (a moved shape and a moved component fail); run r13
+   * - C4
+     - The sign-off DRC checks a fifth of the windows, so a release could pass without any changed shape being checked.
+     - high
+     - More draws (``--seed``) run until every window that holds a changed wire or a used spare cell has passed in one of them. The patch is placed and routed so that its new shapes lie in windows that the draws can reach, not over an SRAM.
+     - ``eco/patch_windows.py`` cases in CI; run r13 (seeds and windows in its record)
+   * - C5
+     - A refused strobe cannot meet the incomplete-record epoch error, and a term with redundant inputs (such as ``running``) leaves mutants that no test can kill.
+     - medium
+     - The new term is ``prm_epoch && pending``, the least logic that gives the behaviour, and the exclusion is stated in the interface specification and asserted by the bench.
+     - bench ``refused_epoch`` (including its exclusion assertion); mutants and coverage on the patched copy in run r13

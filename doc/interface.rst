@@ -236,15 +236,17 @@ Epochs
 
 ``prm_epoch`` is sampled at every ``clk`` edge outside reset, and a strobe
 belongs to the frame of the cycle in which it is high, whose ending edge
-samples it. A strobe in the cycle before frame 0 is ignored. A strobe
-sampled during frame N makes the pages swap at the start of frame N + 2,
-whatever the stream is doing. Four instances that sample one strobe in the
-same frame therefore swap in the same frame.
+samples it. Every cycle with ``prm_epoch`` high is one strobe, so a strobe
+held high for several cycles is several strobes. A strobe in the cycle
+before frame 0 is ignored. A strobe sampled during frame N makes the pages
+swap at the start of frame N + 2, whatever the stream is doing. Four
+instances that sample one strobe in the same frame therefore swap in the
+same frame.
 
 - ``prm_ready`` is low from the cycle after the strobe is sampled until frame N + 2 cycle 0.
 - A beat accepted at the same edge as the strobe is still accepted. If it is the last beat of a record, the record belongs to the old epoch: it is written in the write window of frame N or N + 1, before the swap.
 - A record that is incomplete once the strobe is sampled (one or two beats taken) is dropped and counts an epoch error.
-- Strobes sampled while a swap is pending are ignored.
+- A strobe sampled while a swap is pending is refused and counts an epoch error (see Refused strobes).
 - At the swap the shadow page becomes the active page. The old active page becomes the shadow page and all its written flags are cleared.
 - A ray renders only from a record written while its page was the shadow page, that is, during the epoch before. The geometry engine therefore sends every active ray in each epoch.
 - A core reset cancels a pending swap.
@@ -253,7 +255,31 @@ same frame therefore swap in the same frame.
 
 The shortest epoch with R active rays is R + 2 frames: R frames for the
 records at one per frame, and two frames from the strobe to the swap, in
-which no beat is accepted. All 96 rays need 98 frames (9.8 us).
+which no beat is accepted. All 96 rays need 98 frames (9.8 us). Keeping
+epochs this long is the geometry engine's task. A strobe accepted before
+all of an epoch's records are written is not an error: the records that
+come after it go to the new shadow page, their rays are inactive for the
+new epoch, and no count shows it.
+
+Refused strobes
+~~~~~~~~~~~~~~~
+
+A swap is pending from the cycle after an accepted strobe to frame N + 1
+cycle 99, the last cycle before the swap, which we call the swap cycle. A
+strobe sampled while a swap is pending is refused. It changes nothing but
+the epoch count in ``ERRORS`` [23:16], which it raises by one. The swap
+keeps its frame, and ``prm_ready``, the pages and the other counts are as
+they would be without the strobe.
+
+- A strobe held high for k cycles from the cycle of an accepted strobe counts k - 1 epoch errors, as long as it ends by the swap cycle.
+- A strobe in the swap cycle is refused and counted, and the pages still swap at the start of frame N + 2. A strobe in frame N + 2 cycle 0 is accepted and starts the next epoch, so a strobe held high without a break is accepted once every two frames and counted in all the cycles between.
+- Strobes sampled while the root reset register holds ``rst_n`` low, and from then to the end of the cycle before frame 0, are ignored and not counted. A core reset cancels a pending swap and clears every error count, so a strobe in frame 0 cycle 0, the first cycle after the core reset, is accepted.
+- An APB reset alone changes neither the swap nor the counts, and refused strobes during it are counted.
+- No beat is accepted while a swap is pending, so no record is incomplete then. A refused strobe and the epoch error of an incomplete record therefore never fall in one cycle, and the epoch count rises by at most one per cycle.
+- The count saturates at 255. Further refused strobes leave it at 255 until a clear or a core reset.
+- A refused strobe in the cycle in which the core applies an ``ERRORS`` clear counts after the clear, as every error does (see Configuration transfer), so the epoch count is 1 after that cycle.
+
+Release 1.1 ignored refused strobes without counting them.
 
 Stream conflicts
 ~~~~~~~~~~~~~~~~
@@ -281,8 +307,8 @@ phase, reads as zero, and changes nothing. Reserved bits read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D505281
-     - identification: 0x4D5052 (ASCII "MPR"), lane count in [7:4], version 1 in [3:0]
+     - 0x4D505282
+     - identification: 0x4D5052 (ASCII "MPR"), lane count in [7:4], version 2 in [3:0] (release 1.1 reads 0x4D505281)
    * - 0x004
      - ``LANE_EN``
      - RW
@@ -309,6 +335,9 @@ phase, reads as zero, and changes nothing. Reserved bits read as zero.
      - 0
      - [7:0] framing errors, [15:8] index errors, [23:16] epoch errors, each saturating at 255; any write clears all three
 
+An epoch error is a record dropped because a strobe was accepted while it
+was incomplete, or a strobe refused while a swap is pending (see Epochs).
+
 ``STATUS`` bit 0, ``SAT`` and ``ERRORS`` read the last status transfer from
 the core, so a cleared bit or count reads as cleared once a transfer taken
 after the core applied the clear has arrived. A status transfer starts as soon as the previous one completes, so
@@ -325,7 +354,7 @@ at once.
 
 - A write during a transfer in flight is sent by a second transfer, which starts when the first completes. The core always ends with the last value written.
 - Clear requests (``SAT`` bits written 1, any write to ``ERRORS``) accumulate until the next transfer carries them.
-- The core applies clears on receipt. Events after that set the bits again.
+- The core applies clears on receipt. Events after that set the bits again. An error in the cycle in which the core applies an ``ERRORS`` clear is counted after the clear, so its count is 1 after that cycle.
 - The core applies ``LANE_EN`` and ``SCALE`` from the first frame that starts after receipt. Every stage of a lane switches at that frame's boundary, so each output word belongs wholly to one setting.
 - A transfer completes within 1 us of its start at the specified clock periods.
 

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -9,9 +10,13 @@ import sys
 # die is cut into ceil(width / 10) by ceil(height / 10) equal windows, and
 # each drawn window is streamed to OUT/drc/windowN.gds with a margin.
 WINDOW_UM = 10.0
-# The signal cuts V1 to V3 (GDS layers 21, 25 and 35 of the kit's map)
-# place a window, since cells that cross its edge come whole.
-CUT_LAYERS = {21, 25, 35}
+# The cuts V1 to V7 (GDS layers 21 to 75 of the kit's map) place a window,
+# since cells that cross its edge come whole. Over a macro only the upper
+# cuts are drawn. V8 is left out: a strap crossing's cut array comes whole.
+CUT_LAYERS = {21, 25, 35, 45, 55, 65, 75}
+
+# the widest spare cell, SDFHx1
+SPARE_WIDTH_UM = 1.35
 
 
 class Unreadable(Exception):
@@ -147,8 +152,10 @@ def drawn_windows(folder, die):
     report = os.path.join(folder, "report.json")
     try:
         with open(report) as stream:
-            status = json.load(stream)["checks"]["drc"]["status"]
-    except (OSError, KeyError, TypeError, ValueError) as error:
+            report_data = json.load(stream)
+        status = report_data["checks"]["drc"]["status"]
+        judged = set(report_data["inputs"].values())
+    except (OSError, KeyError, TypeError, ValueError, AttributeError) as error:
         raise Unreadable(f"{report}: no drc check ({error})")
     try:
         names = os.listdir(os.path.join(folder, "drc"))
@@ -184,7 +191,7 @@ def drawn_windows(folder, die):
         # cuts may cover only part of it, and a draw whose cuts span less
         # than half a window either way is not placed.
         left, right, bottom, top_edge = min(xs), max(xs), min(ys), max(ys)
-        if right - left > step_x + 2.0 or top_edge - bottom > step_y + 2.0:
+        if right - left > step_x + 2.5 or top_edge - bottom > step_y + 2.5:
             raise Unreadable(f"{name}: cuts span {right - left:.2f} x {top_edge - bottom:.2f} um, more than one window")
         if right - left < step_x / 2 or top_edge - bottom < step_y / 2:
             unplaced.append(name)
@@ -192,7 +199,7 @@ def drawn_windows(folder, die):
         column = int(((left + right) / 2 - die[0]) // step_x)
         row = int(((bottom + top_edge) / 2 - die[1]) // step_y)
         drawn.add((column, row))
-    return status, drawn, unplaced
+    return status, drawn, unplaced, judged
 
 
 def main():
@@ -200,6 +207,7 @@ def main():
     arguments.add_argument("start", help="DEF of the released layout")
     arguments.add_argument("patched", help="DEF of the patched layout")
     arguments.add_argument("--drc", nargs="+", default=[], help="sign-off output folders whose DRC draws must cover the patch")
+    arguments.add_argument("--gds", help="the patched GDS, which each draw must have read")
     arguments.add_argument("--json", help="write the findings here")
     options = arguments.parse_args()
     try:
@@ -209,6 +217,13 @@ def main():
             print(f"the die differs: {start['die']} against {patched['die']}")
             return 1
         die = start["die"]
+        gds_digest = None
+        if options.gds:
+            try:
+                with open(options.gds, "rb") as stream:
+                    gds_digest = hashlib.sha256(stream.read()).hexdigest()
+            except OSError as error:
+                raise Unreadable(f"{options.gds}: {error}")
         changed = sorted(
             name for name in set(start["nets"]) | set(patched["nets"])
             if start["nets"].get(name) != patched["nets"].get(name)
@@ -236,8 +251,11 @@ def main():
             if cell not in patched["places"]:
                 raise Unreadable(f"used spare cell {cell} has no place")
             x, y = patched["places"][cell]
-            windows |= windows_of((x, y, x + 1.0, y + 0.27), die)
+            windows |= windows_of((x, y, x + SPARE_WIDTH_UM, y + 0.27), die)
         print(f"nets changed: {len(changed)}, rerouted: {len(rerouted)}")
+        if not changed:
+            print("no change between the two layouts")
+            return 1
         print(f"spare cells used: {' '.join(sorted(used_cells))}")
         print(f"layers changed: {' '.join(sorted(layers, key=lambda layer: (layer[0], int(layer[1:]) if layer[1:].isdigit() else 0)))}")
         print(f"windows holding the patch: {len(windows)}: {' '.join(f'{column},{row}' for column, row in sorted(windows))}")
@@ -252,7 +270,10 @@ def main():
         missing = set(windows)
         failed = False
         for folder in options.drc:
-            status, drawn, unplaced = drawn_windows(folder, die)
+            status, drawn, unplaced, judged = drawn_windows(folder, die)
+            if gds_digest and gds_digest not in judged:
+                print(f"{folder}: its run did not read the patched GDS")
+                status = "other layout"
             hits = sorted(windows & drawn)
             result["draws"][folder] = {"status": status, "windows": sorted(drawn), "unplaced": unplaced, "patch_windows": hits}
             print(f"{folder}: drc {status}, {len(drawn)} windows placed ({len(unplaced)} over macros, not counted), {len(hits)} of the patch's: {' '.join(f'{c},{r}' for c, r in hits)}")

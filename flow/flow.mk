@@ -61,7 +61,7 @@ FLOW_GRT_SETTINGS = $(FLOW_CTS_SETTINGS)
 FLOW_ROUTE_SETTINGS = $(FLOW_GRT_SETTINGS)
 FLOW_FINAL_SETTINGS = $(FLOW_ROUTE_SETTINGS)
 FLOW_ECO_SETTINGS = $(FLOW_FINAL_SETTINGS) / $(FLOW_ECO_VT)
-FLOW_VIEWS_SETTINGS = $(FLOW_ECO_SETTINGS)
+FLOW_VIEWS_SETTINGS = $(FLOW_ECO_SETTINGS) / release $(RELEASE)
 
 $(FLOW_WORK)/%.sha: flow-stamps
 	@mkdir -p $(@D)
@@ -138,10 +138,19 @@ FLOW_VIEW_MODES = func shift
 FLOW_VIEW_MODELS = func
 FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
 FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
-FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco \
+#
+# Release 1.2's views come from the patched block, release 1.1's from the
+# flow's ECO step.
+ifeq ($(RELEASE),1.1)
+FLOW_VIEW_VARIANT = eco
+else
+FLOW_VIEW_VARIANT = patch
+endif
+FLOW_VIEW_RESULTS = $(FLOW_WORK)/results/asap7/mpr/$(FLOW_VIEW_VARIANT)
+FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=$(FLOW_VIEW_VARIANT) \
   VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODELS='$(FLOW_VIEW_MODELS)' VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
-$(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_ECO_RESULTS)/6_final.gds
+$(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_VIEW_RESULTS)/6_final.gds
 	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
 	for corner in $(FLOW_VIEW_CORNERS); do \
@@ -153,7 +162,7 @@ $(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_ECO_RESULTS)/6_final.gds
 	      RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
 	  done; \
 	done
-	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_VIEWS)/mpr.gds
+	cp $(FLOW_VIEW_RESULTS)/6_final.gds $(FLOW_VIEWS)/mpr.gds
 	$(or $(PYTHON_EXE),python3) scripts/check_views.py --views $(FLOW_VIEWS) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' --models '$(FLOW_VIEW_MODELS)' \
 	  --work $(FLOW_WORK)/views_check --threads $(CORES) || { rm -f $(FLOW_VIEWS)/mpr.gds; exit 1; }
 
@@ -171,6 +180,6 @@ place-image: place
 	$(FLOW_OPENROAD) -python -exit flow/place_image.py dump $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.json
 	$(or $(PYTHON_EXE),python3) flow/place_image.py draw $(FLOW_WORK)/place.json $(FLOW_WORK)/place.png
 
-layout-image: eco
-	$(FLOW_OPENROAD) -python -exit flow/layout_image.py dump $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_WORK)/layout.json
+layout-image: $(FLOW_VIEW_RESULTS)/6_final.gds
+	$(FLOW_OPENROAD) -python -exit flow/layout_image.py dump $(FLOW_VIEW_RESULTS)/6_final.odb $(FLOW_WORK)/layout.json
 	$(or $(PYTHON_EXE),python3) flow/layout_image.py draw $(FLOW_WORK)/layout.json $(FLOW_WORK)/layout.png

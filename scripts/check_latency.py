@@ -30,12 +30,21 @@ def read_json(path):
         raise CheckError(f"cannot read {path}: {error}")
 
 
+# A configuration's included files add their tables and lists to it.
 def read_toml(path):
     try:
         with open(path, "rb") as stream:
-            return tomllib.load(stream)
+            config = tomllib.load(stream)
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read {path}: {error}")
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_toml(name).items():
+            if isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            else:
+                config.setdefault(key, value)
+    return config
 
 
 def existing(paths, what):

@@ -1,4 +1,4 @@
-include = "signoff/mpr.limits.toml"
+include = ["signoff/mpr.limits.toml", "signoff/mpr_block.toml"]
 design = "design.json"
 patience = 6
 
@@ -12,180 +12,3 @@ layout = "eco/6_final"
 synth = "$flow/base/1_2_yosys.v"
 odb = "$flow/$layout.odb"
 gds = "$flow/$layout.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mpr.sdc", "constraints/mpr_func_case.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mpr_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in by the floorplan stage and stitched after placement"
-
-# PORT BUDGETS BEYOND THE LIMITS
-# The resets arrive with their interfaces: rst_n beside the stream on the
-# west budget, presetn with the APB.
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "presetn"
-input_ns = [0.0, 4.5]
-
-# Scan ports take the budget of their chain's clock: chain 0 the APB's on
-# pclk, the others the stream's on clk. In shift mode both clocks run at
-# 10 ns and every scan port has the APB budget.
-[[timing.port]]
-name = "scan_in[0]"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "scan_out[0]"
-modes = ["func"]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# Scan shift keeps the functional budgets, at ten times the period.
-[[timing.port]]
-name = "prm_*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# CROSSINGS
-# Configuration goes from pclk to clk and status from clk to pclk, each by
-# a toggle handshake through two-stage synchronisers.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.config_toggle", "u_cdc.status_toggle"]
-to = ["u_cdc.u_config_sync.stage1", "u_cdc.u_status_sync.stage1"]
-reason = "configuration and status request toggles from pclk, each into its own two-stage synchroniser on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.config_seen", "u_cdc.core_need", "u_cdc.status_seen"]
-to = ["u_cdc.u_ack_sync.stage1", "u_cdc.u_request_sync.stage1", "u_cdc.u_status_ack_sync.stage1"]
-reason = "configuration acknowledge, core request after reset and status acknowledge toggles from clk, each into its own two-stage synchroniser on pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.hold_lane_en", "u_cdc.hold_scale", "u_cdc.hold_sat_clear", "u_cdc.hold_err_clear"]
-to = ["u_cdc.cfg_lane_en", "u_cdc.cfg_shift", "u_cdc.sat_clear", "u_cdc.err_clear"]
-reason = "held configuration, loaded on pclk at the edge that flips the configuration toggle and kept until the acknowledge returns, so clk takes it only at the toggle's edge out of u_cdc.u_config_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.hold_code_ready", "u_cdc.hold_sat", "u_cdc.hold_errors"]
-to = ["u_cdc.status_code_ready", "u_cdc.status_sat", "u_cdc.status_errors"]
-reason = "held status snapshot, loaded on clk at the edge that flips the status acknowledge and kept until the next request, so pclk takes it only once that acknowledge is out of u_cdc.u_status_ack_sync"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "APB byte address bits below the word, which the interface specification ignores"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no writable register has bits above 7, and any write to ERRORS clears it whatever the data"
-
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "zero in every register: the ID value has these bits low and the other registers use bits 23 to 0 at most"
-
-# POWER
-# IR drop is judged over the rendering frames of the workload run: rays
-# render from the first swap at frame 103 to the end at frame 280, while the
-# frames before it only load records and would understate the power.
-# The block is fed as a bump array of 43.2 um pitch per rail would feed it,
-# with pads 16 um across: a bump sits on every second strap each way, where
-# an M9 supply pin crosses an M8 strap of its net, and touches its M9 pin at
-# three points along the pad. The VSS bumps lie about half a pitch north of
-# the VDD bumps.
-[power]
-workload = "test=workload"
-mode = "func"
-from_ns = 10400
-to_ns = 28000
-sources.VDD = [
-  ["M9", 32.36, 25.16], ["M9", 32.36, 32.36], ["M9", 32.36, 39.56],
-  ["M9", 75.56, 25.16], ["M9", 75.56, 32.36], ["M9", 75.56, 39.56],
-  ["M9", 118.76, 25.16], ["M9", 118.76, 32.36], ["M9", 118.76, 39.56],
-  ["M9", 32.36, 68.36], ["M9", 32.36, 75.56], ["M9", 32.36, 82.76],
-  ["M9", 75.56, 68.36], ["M9", 75.56, 75.56], ["M9", 75.56, 82.76],
-  ["M9", 118.76, 68.36], ["M9", 118.76, 75.56], ["M9", 118.76, 82.76],
-  ["M9", 32.36, 111.56], ["M9", 32.36, 118.76], ["M9", 32.36, 125.96],
-  ["M9", 75.56, 111.56], ["M9", 75.56, 118.76], ["M9", 75.56, 125.96],
-  ["M9", 118.76, 111.56], ["M9", 118.76, 118.76], ["M9", 118.76, 125.96],
-  ["M9", 32.36, 154.76], ["M9", 32.36, 161.96], ["M9", 32.36, 169.16],
-  ["M9", 75.56, 154.76], ["M9", 75.56, 161.96], ["M9", 75.56, 169.16],
-  ["M9", 118.76, 154.76], ["M9", 118.76, 161.96], ["M9", 118.76, 169.16],
-]
-sources.VSS = [
-  ["M9", 29.16, 43.56], ["M9", 29.16, 50.76], ["M9", 29.16, 57.96],
-  ["M9", 72.36, 43.56], ["M9", 72.36, 50.76], ["M9", 72.36, 57.96],
-  ["M9", 115.56, 43.56], ["M9", 115.56, 50.76], ["M9", 115.56, 57.96],
-  ["M9", 29.16, 86.76], ["M9", 29.16, 93.96], ["M9", 29.16, 101.16],
-  ["M9", 72.36, 86.76], ["M9", 72.36, 93.96], ["M9", 72.36, 101.16],
-  ["M9", 115.56, 86.76], ["M9", 115.56, 93.96], ["M9", 115.56, 101.16],
-  ["M9", 29.16, 129.96], ["M9", 29.16, 137.16], ["M9", 29.16, 144.36],
-  ["M9", 72.36, 129.96], ["M9", 72.36, 137.16], ["M9", 72.36, 144.36],
-  ["M9", 115.56, 129.96], ["M9", 115.56, 137.16], ["M9", 115.56, 144.36],
-  ["M9", 29.16, 173.16], ["M9", 29.16, 180.36], ["M9", 29.16, 187.56],
-  ["M9", 72.36, 173.16], ["M9", 72.36, 180.36], ["M9", 72.36, 187.56],
-  ["M9", 115.56, 173.16], ["M9", 115.56, 180.36], ["M9", 115.56, 187.56],
-]
-
-# FAULTS
-# The configuration's qualified crossings must not pass held data that
-# reaches clk without its toggle.
-[[fault]]
-name = "unqualified_config"
-build = "FAULT_DATABASE=$flow/$layout.odb openroad -no_splash -threads 4 -exit tests/faults/unqualified_config.tcl"
-fails = "crossings:qualified/u_cdc.hold_lane_en"

@@ -3,7 +3,17 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= $(or $(CORES),8)
 SIGNOFF_ARGS ?=
 SIGNOFF_FLOW ?= $(or $(FLOW_WORK),build/flow)/results/asap7/mpr
+ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG = signoff/mpr.toml
+SIGNOFF_DESIGN = design.json
 SIGNOFF_STAGE ?= eco/6_final
+SIGNOFF_INPUTS =
+else
+SIGNOFF_CONFIG = signoff/mpr_1_2.toml
+SIGNOFF_DESIGN = $(ECO_DESIGN)
+SIGNOFF_STAGE ?= patch/6_final
+SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH)
+endif
 SIGNOFF_RESULTS = $(SIGNOFF_FLOW)/base
 SIGNOFF_DATABASE = $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_OUT = build/signoff/full
@@ -11,17 +21,20 @@ SIGNOFF_OWN = build/signoff/own
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
 OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew
+ifneq ($(RELEASE),1.1)
+OWN_CHECKS += own-patch
+endif
 
-.PHONY: signoff own-checks $(OWN_CHECKS)
+.PHONY: signoff own-checks release $(OWN_CHECKS)
 
 # SIGN-OFF
 # The own checks run even when the command fails, so that one run lists
 # every miss; the target fails if anything did. The command has a line of
 # its own, because make -n still runs every line that calls make.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds
+signoff: $(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds $(SIGNOFF_INPUTS)
 	mkdir -p $(SIGNOFF_OWN)
-	$(SIGNOFF) run signoff/mpr.toml -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OWN)/command.status
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OWN)/command.status
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k own-checks; echo $$? > $(SIGNOFF_OWN)/checks.status
 	test "$$(cat $(SIGNOFF_OWN)/command.status) $$(cat $(SIGNOFF_OWN)/checks.status)" = "0 0"
 
@@ -47,16 +60,16 @@ own-floorplan: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --placed $< --config flow/config.mk --chains $(SIGNOFF_RESULTS)/4_chains.json
 
 own-latency: $(SIGNOFF_NETLIST)
-	$(PYTHON) scripts/check_latency.py $< --work $(SIGNOFF_OWN)/latency
+	$(PYTHON) scripts/check_latency.py $< --design $(SIGNOFF_DESIGN) --config $(SIGNOFF_CONFIG) --work $(SIGNOFF_OWN)/latency
 
 own-scan-shift: $(SIGNOFF_NETLIST)
-	$(PYTHON) scripts/check_scan_shift.py $< --chains $(SIGNOFF_RESULTS)/4_chains.json --work $(SIGNOFF_OWN)/scan_shift
+	$(PYTHON) scripts/check_scan_shift.py $< --chains $(SIGNOFF_RESULTS)/4_chains.json --config $(SIGNOFF_CONFIG) --work $(SIGNOFF_OWN)/scan_shift
 
-own-xprop-rtl:
-	$(PYTHON) scripts/check_xprop.py --work $(SIGNOFF_OWN)/xprop
+own-xprop-rtl: $(SIGNOFF_INPUTS)
+	$(PYTHON) scripts/check_xprop.py --design $(SIGNOFF_DESIGN) --config $(SIGNOFF_CONFIG) --work $(SIGNOFF_OWN)/xprop_rtl
 
 own-xprop: $(SIGNOFF_NETLIST)
-	$(PYTHON) scripts/check_xprop.py $< --work $(SIGNOFF_OWN)/xprop
+	$(PYTHON) scripts/check_xprop.py $< --design $(SIGNOFF_DESIGN) --config $(SIGNOFF_CONFIG) --work $(SIGNOFF_OWN)/xprop
 
 own-clock-tree: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/check_clock_tree.py $< --work $(SIGNOFF_OWN)/clock_tree
@@ -70,3 +83,18 @@ own-port-wires: $(SIGNOFF_DATABASE)
 own-clock-slew: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/clock_slew_sweep.py $(SIGNOFF_OUT)/layout/final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef --work $(SIGNOFF_OWN)/clock_slew --table $(SIGNOFF_OWN)/clock_slew.tsv
+
+# The patch's nets, layers, windows and the slack through it, on the
+# sign-off run's parasitics.
+own-patch: $(SIGNOFF_DATABASE)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) patch-report
+
+# RELEASE
+# The views with their read-back, the release bars on the judged layout
+# with nothing open, and for release 1.2 the DRC draws that cover the patch.
+release: $(SIGNOFF_DATABASE) $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --release --out build/signoff/release
+ifneq ($(RELEASE),1.1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drc-draws
+endif

@@ -1,3 +1,4 @@
+import hashlib
 import json
 import os
 import sys
@@ -14,6 +15,8 @@ PITCH = 0.5
 CUT_LAYERS = (21, 25, 35)
 M2 = 20
 BOUNDARY = 235
+START = "tests/cases/patch_windows_start.def"
+PATCHED = "tests/cases/patch_windows_patched.def"
 
 
 def window_layout(column, row):
@@ -42,11 +45,15 @@ def window_layout(column, row):
     return layout
 
 
-def write_folder(folder, status, windows, report=True, streams=True):
+# The draws read the patched case DEF in place of a patched GDS, unless
+# they are of another layout.
+def write_folder(folder, status, windows, report=True, streams=True, layout_file=PATCHED):
     os.makedirs(folder, exist_ok=True)
     if report:
+        with open(layout_file, "rb") as stream:
+            inputs = {layout_file: hashlib.sha256(stream.read()).hexdigest()}
         with open(os.path.join(folder, "report.json"), "w") as stream:
-            json.dump({"name": "mpr", "checks": {"drc": {"status": status, "items": []}}}, stream, indent=1)
+            json.dump({"name": "mpr", "checks": {"drc": {"status": status, "items": []}}, "inputs": inputs}, stream, indent=1)
     if not streams:
         return
     os.makedirs(os.path.join(folder, "drc"), exist_ok=True)
@@ -66,6 +73,7 @@ def main():
     write_folder(os.path.join(root, "spare_missed"), "pass", without_spare)
     write_folder(os.path.join(root, "spare_only"), "pass", [(0, 2), (3, 1)])
     write_folder(os.path.join(root, "drc_failed"), "fail", covering)
+    write_folder(os.path.join(root, "other_layout"), "pass", covering, layout_file=START)
     write_folder(os.path.join(root, "no_report"), "pass", covering, report=False)
     write_folder(os.path.join(root, "no_streams"), "pass", covering, streams=False)
 
