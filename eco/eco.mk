@@ -75,7 +75,9 @@ $(FLOW_PATCH_RESULTS)/6_final.gds: $(FLOW_WORK)/patch.sha $(ECO_WORK)/start.chec
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=patch do-6_report do-gds
 
 # PATCH REPORT
-# The nets, layers, spare cells and DRC windows that the patch changed,
+# The registers whose fan-in cones the change alters, from the two
+# syntheses, then the nets, layers, spare cells and DRC windows that the
+# patch changed,
 # from the released and the patched DEF, and the slack of every path
 # through the patch at each corner, on the sign-off run's parasitics with
 # one corner a session.
@@ -83,7 +85,8 @@ ECO_REPORT_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) F
 
 .PHONY: patch-report drc-draws
 
-patch-report: $(FLOW_PATCH_RESULTS)/6_final.gds
+patch-report: $(FLOW_PATCH_RESULTS)/6_final.gds $(ECO_SYNTH)
+	$(PYTHON) eco/compare_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_SYNTH) --work $(ECO_WORK)/cones
 	$(or $(PYTHON_EXE),python3) eco/patch_windows.py $(FLOW_ECO_RESULTS)/6_final.def $(FLOW_PATCH_RESULTS)/6_final.def --json $(ECO_WORK)/patch.json
 	$(ECO_REPORT_RUN) CORNERS=slow PATCH_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef PATCH_REPORT=$(CURDIR)/$(ECO_WORK)/patch_timing_slow.tsv RUN_LOG_NAME_STEM=patch_timing_slow run
 	$(ECO_REPORT_RUN) CORNERS=fast PATCH_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef PATCH_REPORT=$(CURDIR)/$(ECO_WORK)/patch_timing_fast.tsv RUN_LOG_NAME_STEM=patch_timing_fast run
