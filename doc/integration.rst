@@ -358,6 +358,17 @@ as traced in the final netlist, to ``mpr_chains.rpt``.
      - 940
      - as shifted in
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with a metal-only patch (see the
+specification, "Release 1.2: a metal-only change"). For the die:
+
+- ``ID`` reads 0x4D505282, against 0x4D505281 in release 1.1, so software can tell the two apart.
+- ``ERRORS`` [23:16] also counts strobes refused while a swap is pending (see the interface specification, Refused strobes). A geometry engine that holds ``prm_epoch`` high for more than one cycle, or strobes again less than two frames after an accepted strobe, now sees epoch errors where release 1.1 showed none. An epoch that is too short for its records is still not counted: the shortest epoch, R + 2 frames with R active rays, stays the engine's to keep.
+- Pins, outline, supply pins, obstructions and the power grid are release 1.1's. The LEF, both SDC files and the scan chain report of run r13 are byte for byte run r12's. The GDS, netlist, SPEF and Liberty views are new. In the Liberty models 67 input pins changed at SS and 66 at FF. The largest changes are in the setup requirement of ``apb_pwrite`` (55 ps more at SS, against its 4.5 ns budget), ``prm_epoch`` (39 ps) and ``prm_last`` (23 ps), whose paths now run through the patch to the epoch counter. Every other arc moved by less than 13 ps. The read-back of run r13 passes, with its 1,848 port checks within 1.7 ps, as in run r12.
+- A re-spin of release 1.1 needs new masks for M1 to M5 and V1 to V4 only. The patch's new wires use M2 to M4 (89 um), and M1 and M5 change where old wires of the 16 nets were taken out. The front-end layers, V0, V5 to V9, M6 to M9 and the pad layer are unchanged, as sign-off's ``frozen`` check confirms.
+
 Hand-off views
 --------------
 
@@ -391,7 +402,7 @@ after the ECO stage, then reads them back as the die would.
 - There is no ``shift`` model. With ``scan_en`` held high, OpenSTA passes no clock edge through a clock gate, so a ``shift`` model would lose every port whose register sits behind a gate (11 of the 20 scan ports in run r04).
 - The read-back places the LEF in an empty die and checks the pin table above against it, and that the obstructions cover every SRAM macro of the GDS on M1 to M7. It loads each model in OpenSTA under the budget table above and compares every port's setup and hold slack with the block's own nominal timing on its netlist and SPEF, and an output's hold at its latest clock-to-output. A difference over 5 ps, a missing view or a port without a budget fails ``make views``. It also prints what the derates take and where the earliest clock-to-output comes sooner.
 
-On the release layout (run r12) the read-back passes. Its 1,848 port
+On release 1.1's layout (run r12) the read-back passes. Its 1,848 port
 checks (462 setup and 462 hold checks at each corner) agree within 1.7 ps
 (setup of ``prm_data[31]`` at SS). In run r10, before the port buffers, 17
 of them missed by 5.0 to 7.7 ps on eight inputs whose first cell stood 50

@@ -419,6 +419,8 @@ fixed before global placement. Every input is tied to the group's own TIELO
 and every output is left open. The spare flip-flops and clock gates have
 their clock pins tied low, so they are in no scan chain and no clock tree,
 and they are not dont_touch, which would stop the tree builder.
+Release 1.2 uses seven of these cells, from groups 1 and 5 (see "Release
+1.2: a metal-only change" below).
 
 Power, clock and threshold voltage
 ----------------------------------

@@ -139,6 +139,16 @@ those views are typical only.
      - 0
      - 59,097
      - 8,281
+   * - r13 metal-only ECO, release 1.2
+     - abb72c4 (release 1.1's database from 4b02dcb)
+     - patched GDS, views, release run; SIGNOFF PASS
+     - +24.5 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 (16 nets routed again)
+     - 0
+     - 59,097
+     - 8,281
 
 Records
 -------
@@ -157,7 +167,8 @@ Records
    r10-vt-swap-eco
    r11-port-buffers
    r12-input-hold-margin
+   r13-metal-eco
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r12 (release
-1.1).
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r13 (release
+1.2).

@@ -10,7 +10,7 @@ mpr,hold_slack_ns,0.003004
 mpr,max_delays_ns,1
 mpr,period_ns,1
 mpr,power_mw,85.891
-mpr,setup_slack_ns,0.024503
-mpr,synth_cells,55065
+mpr,setup_slack_ns,0.024461
+mpr,synth_cells,54281
 mpr,timed_endpoints,36710
-mpr,wire_length_um,250863
+mpr,wire_length_um,250904

@@ -10,7 +10,9 @@ ASAP7 hard macro at 1.0 GHz with nine SRAM macros, 141.696 x 196.560 um.
 ![Block layout by unit](doc/images/mpr_layout.png)
 
 Run r12, release 1.1 (commit d36a141), routed and after its ECO stage,
-drawn by `flow/layout_image.py`. The nine SRAMs stand in three columns on
+drawn by `flow/layout_image.py`. Release 1.2 has the same cells in the
+same places: its patch only connects seven of the spare cells and
+reroutes 16 nets. The nine SRAMs stand in three columns on
 the west side, toward the parameter stream. The eight lanes fill the east
 side, north to south, beside their output pins. Each lane's first pipeline
 stages sit in the west next to the sequencer, which is why the lane
@@ -26,66 +28,93 @@ Tags do not travel with the repository, so the releases are listed here.
 |---|---|---|---|
 | 1.0 | 859c3f6 | r10 | First release: SIGNOFF PASS and every own script; the views read-back missed 17 of 1,848 port checks by up to 7.7 ps, so it was released, not signed off in full |
 | 1.1 | d36a141 | r12 | Same RTL, outline, pins, clocks and limits on a new placement: a buffer at every switching port's pin, 38 spare-cell groups for metal-only fixes, 35 ps of extra hold margin on the input paths before routing. Signed off in full from an empty build folder, views read back |
+| 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full from an empty build folder with its own configuration, views read back, the patch's DRC windows checked |
 
 ## Targets and results
 
-Release 1.1 is commit d36a141, built by run r12. Its build folder began
-empty in a clean checkout of that commit, and `make signoff
-SIGNOFF_ARGS=--record` (8 threads) built every stage to GDS and gave
-SIGNOFF PASS with every own sign-off script passing; `make views` then
-built the hand-off views and read them back (pass), and `signoff run
-signoff/mpr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the record compared with the figures just recorded, nothing open). The DRC
-ran on four more window samples (`--only drc --seed N` for N = 1 to 4, each with its own `--out`): each passed, with 0 violations beyond the stock classes in its 60 of the die's 300 windows. Commits after d36a141
-change only documents, run records and the layout picture's legend, none
-of them a flow input. Figures that rest on the SRAM views are estimates,
-because those views are typical only.
+Release 1.2 is commit abb72c4, built by run r13. The build folder began
+empty in a clean checkout of commit 4b02dcb, whose sources and flow are
+release 1.1's and equal to abb72c4's for every stage up to release 1.1's
+database, and `make eco` (8 threads) rebuilt that database in 2 h 43 min.
+The checkout then moved to abb72c4, and `make signoff
+SIGNOFF_ARGS=--record` redid none of those stages: it held the rebuilt
+layout to release 1.1's fingerprint (64 of 64 lines equal, and the DEF is
+byte for byte r12's), applied the patch, synthesised the patched sources,
+and gave SIGNOFF PASS with `signoff/mpr_1_2.toml` (30 checks passed,
+`frozen` among them), with every own script and the patch report passing.
+On the same build, `make views` read its views back (pass), `signoff run
+signoff/mpr_1_2.toml --release` gave SIGNOFF PASS (31 checks passed, the record compared with the figures just recorded, nothing open), and `make drc-draws` ran
+seed 6, which passed and with the sign-off draw checked every window that holds the patch. Commits after abb72c4 change only documents and run
+records. Figures that rest on the SRAM views are estimates, because those
+views are typical only. The r12 column is release 1.1.
 
-| Target | Specification | r12, release 1.1 | Status |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +24.5 ps (`func`), +807.7 ps (`shift`) | met |
-| Hold at SS, TT and FF | met | +5.2, +5.0 and +3.0 ps | met |
-| Hold with the die's `clk` edge | met from a sharp edge to the 60 ps clock slew limit | +3.0 ps at FF and +8.4 to +10.0 ps at SS for a `clk` slew of 0 to 60 ps at the pin, setup +29.3 ps or more, skew 24.0 ps | met |
-| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | met |
-| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the routed netlist | met |
-| Lanes | 7 to 9 | 8 | met |
-| Placed cells | about 50,000 | 59,097 (51,345 logic cells at synthesis), 2,254 hold buffers, 467 port buffers, 608 spare cells | 18% over |
-| Cell area, power at TT on the workload | (reported) | 8,280.9 um2, 85.9 mW (44.5 mW SRAM, estimate) | - |
-| Starting utilisation | 54% | 53.3% of the frozen core at synthesis | met |
-| Outline | 1.4 times as tall as wide, at most 27,900 um2 | die 141.696 x 196.560 um (27,851.8 um2), core 137.376 x 192.240 um | met |
-| SLVT share | at most 25% of cells | 0.8% (spare cells not counted) | met |
-| Register fanout | at most 32 loads | 32 | met |
-| Port registers, clock arrival | within 50 ps of the mean | 11.0 ps at FF (5.8 ps at SS) | met |
-| Clock slew at TT | at most 60 ps | 49.9 ps | met |
-| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 24.0 ps, insertion 405.3 to 429.2 ps | met |
-| Static IR drop | 3% per rail | VDD 2.06%, VSS 2.55% (estimate: SRAM powers assumed) | met |
-| Four-state run after reset | no control output unknown | RTL and routed netlist pass | met |
-| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 940 to 941 on `clk`), shift simulated through all, every pair kept | met |
-| Port wires | first or last cell at the pin | every one within 5 um of its nearest row, largest 22.2 um (`prm_data[117]`, nearest row 19.9 um away over the west macros); r10 81.2 um (`scan_in[5]`) | met |
-| Spare cells | about 1% of the cells, every register within reach | 38 groups of 16 (608 cells, 81 um2), every row site within 28.5 um of a group (limit 30 um) | met |
-| DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off run's 60 windows and in four more samples of 60 (seeds 1 to 4), lvs passes | met |
-| Mutants, coverage | survivors answered | 29 of 30 and 20 of 20 caught (survivor 15: no port can differ), 100% lines and branches | met |
-| Sign-off | `signoff` PASS and every own script | SIGNOFF PASS; every own script passes | met |
-| Hand-off views | built and read back by `make views` | built; the read-back passes, 1,848 port checks within 1.7 ps (tolerance 5 ps) | met |
+| Target | Specification | r13, release 1.2 | r12, release 1.1 | Status |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz core, 100 MHz shift | +24.5 ps (`func`), +807.7 ps (`shift`) | +24.5, +807.7 ps | met |
+| Hold at SS, TT and FF | met | +5.2, +5.0 and +3.0 ps | the same | met |
+| Hold with the die's `clk` edge | met from a sharp edge to the 60 ps clock slew limit | +3.0 ps at FF for a `clk` slew of 0 to 60 ps at the pin (`scripts/clock_slew_sweep.py`), skew 24.0 ps | the same | met |
+| Patched paths | met at SS and FF | setup +81.1 ps at SS, hold +47.7 ps at FF, least over the seven new nets (`eco/patch_timing.tcl` on the sign-off parasitics) | - | met |
+| Throughput | one word per 100 clocks | `bench_frame_cycles` = 100 | 100 | met |
+| Latency, last slot to `smp_valid` | at most 16 clocks | 14 in the RTL bench and the routed netlist | 14 | met |
+| Lanes | 7 to 9 | 8 | 8 | met |
+| Placed cells | about 50,000 | 59,097, of which 608 spare cells (7 in use), 2,254 hold buffers and 467 port buffers | 59,097 | 18% over |
+| Cell area, power at TT on the workload | (reported) | 8,280.9 um2, 85.89 mW (44.5 mW SRAM, estimate) | 8,280.9 um2, 85.89 mW | - |
+| Starting utilisation | 54% | 53.3% of the frozen core at synthesis | the same | met |
+| Outline | 1.4 times as tall as wide, at most 27,900 um2 | die 141.696 x 196.560 um (27,851.8 um2), core 137.376 x 192.240 um | the same | met |
+| SLVT share | at most 25% of cells | 0.8% (spare cells not counted) | 0.8% | met |
+| Register fanout | at most 32 loads | 32 | 32 | met |
+| Port registers, clock arrival | within 50 ps of the mean | 11.0 ps at FF (5.8 ps at SS) | the same | met |
+| Clock slew at TT | at most 60 ps | 49.9 ps | 49.9 ps | met |
+| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps (clock plan) | skew 24.0 ps, insertion 405.3 to 429.2 ps | the same | met |
+| Static IR drop | 3% per rail | VDD 2.06%, VSS 2.55% (estimate: SRAM powers assumed) | the same | met |
+| Four-state run after reset | no control output unknown | RTL and routed netlist pass | pass | met |
+| Scan | full scan, about 1,000 flip-flops a chain, synchroniser pairs kept together | 10 chains (122 on `pclk`, 940 to 941 on `clk`), shift simulated through all | the same | met |
+| Port wires | first or last cell at the pin | every one within 5 um of its nearest row, largest 22.2 um | the same | met |
+| Metal-only patch | no cell added, removed, resized or moved; at most 16 nets routed again | 0, 0, 0, 0 and 16 nets (`frozen` with 18 kept items and layers passes) | - | met |
+| Masks changed | (reported) | M1 to M5 and V1 to V4; V0, V5 to V9, M6 to M9 and Pad unchanged | - | - |
+| DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off draw and in seed 6's, which between them check all three windows that hold the patch; lvs passes | drc in five draws | met |
+| Mutants, coverage | survivors answered | 29 of 30 and 20 of 20 caught on the patched copy (survivor 15: no port can differ), 100% lines and branches | the same | met |
+| Sign-off | `signoff` PASS and every own script | SIGNOFF PASS (`signoff/mpr_1_2.toml`); every own script passes | PASS (`signoff/mpr.toml`) | met |
+| Hand-off views | built and read back by `make views` | built; the read-back passes, 1,848 port checks within 1.7 ps | the same | met |
+
+The die sees new GDS, netlist, SPEF and Liberty views. The LEF, the two
+SDC files and the scan chain report are byte for byte release 1.1's. In
+the Liberty models 67 input pins changed at SS (66 at FF); the largest
+changes are the setup requirement of `apb_pwrite` (55 ps, against a 4.5 ns
+budget), `prm_epoch` (39 ps) and `prm_last` (23 ps), which now reach the
+epoch counter through the patch. The integration notes give the details.
 
 ## Status
 
 Closed: specification, reference model, full-size RTL (changed after the
 freeze for the four-state netlist run and the fanout limit, as the
-specification's "RTL freeze" lists), testbench (11 runs, with the first
-words after each reset checked and `smp_data` held at zero through a core
-reset), constraints for the `func` and `shift` modes, the flow to GDS with
-port buffers and spare cells fixed at the floorplan, scan stitching, clock
-gates split by location, group balancing of the clock tree after the tree
-and on the global routes, chain order by clock leaf, routing, an ECO stage
-that balances the clock groups and repairs hold by threshold-voltage swaps
-on the extracted layout, the hand-off views with their read-back, the
-`clk` edge sweep, and the integration notes. `signoff/pending` is empty.
+specification's "RTL freeze" lists), testbench (12 runs on release 1.2's
+patched copy, 11 on release 1.1, with the first words after each reset
+checked and `smp_data` held at zero through a core reset), constraints for
+the `func` and `shift` modes, the flow to GDS with port buffers and spare
+cells fixed at the floorplan, scan stitching, clock gates split by
+location, group balancing of the clock tree, chain order by clock leaf,
+routing, an ECO stage that repairs hold by threshold-voltage swaps on the
+extracted layout, the hand-off views with their read-back, the `clk` edge
+sweep, the integration notes, and release 1.2: a metal-only change made
+with spare cells on release 1.1's rebuilt and fingerprinted layout, routed
+with every other wire held, and signed off with its own configuration.
+`signoff/pending` is empty.
 
-Open: nothing in the sign-off. The incremental router stopped on this
-block's ECO changes with DRT-1231 in runs r06 and r09, so an ECO that
-needs new wires may need a full reroute (about 1 h 50 min on 8 threads);
-r12's ECO stage needed none. A metal-only fix with the spare cells has
-not been tried on the routed block.
+Open: nothing in the sign-off. The sign-off DRC never draws the windows
+over the SRAMs, so a later metal fix whose new wires must cross an SRAM
+column cannot have its DRC windows covered by more draws. The patch
+stage's SDC is written without constraints, so the stock final report of
+the patch variant times nothing (nothing reads it). Run r13's record lists
+what else went unchecked.
+
+Release 1.1 is still built by make: `make eco` builds its database from
+the same sources and flow (run r13 rebuilt it and matched its
+fingerprint), and `make signoff RELEASE=1.1` and `make views RELEASE=1.1`
+sign it off and write its views. Those two were not run again after the
+sign-off configuration was split into `signoff/mpr.toml` (release 1.1),
+`signoff/mpr_1_2.toml` (release 1.2) and the shared
+`signoff/mpr_block.toml`; CI's function checks read `signoff/mpr.toml`.
 
 ## Use
 
@@ -95,21 +124,26 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), model tests, own-check tests, the flow through placement, the fanout, floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the patched copy's bench, model tests, own-check tests, the flow through placement, the fanout, floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make model-test` | the reference model's unit tests |
 | `make model-cases` | regenerates `tests/cases/workload_*.hex` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | later flow stages |
-| `make signoff` | rebuilds the flow to GDS as needed, then the full `signoff run` and every own script on the final layout (3 to 4 hours from an empty build on 8 threads; longer when the ECO stage must route again) |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode, read back by `scripts/check_views.py` |
-| `make layout-image` | the layout picture above, from the final database |
+| `make signoff` | release 1.2: rebuilds release 1.1's database as needed, holds it to `runs/release_1_1.fingerprint`, applies the metal-only patch, then the full `signoff run` with `signoff/mpr_1_2.toml`, every own script on the patched layout and the patch report |
+| `make signoff RELEASE=1.1` | release 1.1 alone: the flow to its ECO stage, `signoff run` with `signoff/mpr.toml` and every own script (3 to 4 hours from an empty build on 8 threads) |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode of the release (`RELEASE=1.1` for release 1.1's), read back by `scripts/check_views.py` |
+| `make release` | `make views`, `signoff run --release` on the signed-off layout, and for release 1.2 the DRC draws that cover the patch (`make drc-draws`) |
+| `make eco-bench`, `make eco-function` | the patched copy's bench, and its bench, mutants and coverage, through `signoff` |
+| `make patch`, `make patch-report` | the metal-only patch on release 1.1's database, and its report: changed cones, nets, layers, windows and the slack through it |
+| `make layout-image` | the layout picture above, from the release's final database |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review |
+| `eco/` | release 1.2: the patch of the sources, the spare-cell connection and routing scripts, the patch reports |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the SRAM behavioural models |
 | `model/` | Python reference model, C/A code generator, unit tests, case generator |
