@@ -147,7 +147,7 @@ version 2) was reviewed as a plan before the patch was written.
    * - C4
      - The sign-off DRC checks a fifth of the windows, so a release could pass without any changed shape being checked.
      - high
-     - More draws (``--seed``) run until every window that holds a changed wire or a used spare cell has passed in one of them. The patch is placed and routed so that its new shapes lie in windows that the draws can reach, not over an SRAM.
+     - More draws (``--seed``) run until every window that holds a changed wire or a used spare cell has passed in one of them. The patch is placed and routed so that its new shapes lie in windows that the draws reach, away from the SRAM column, whose windows came up in none of 17 draws.
      - ``eco/patch_windows.py`` cases in CI; run r13 (seeds and windows in its record)
    * - C5
      - A refused strobe cannot meet the incomplete-record epoch error, and a term with redundant inputs (such as ``running``) leaves mutants that no test can kill.

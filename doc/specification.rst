@@ -486,7 +486,7 @@ alone).
 - The RTL, bench and reference-model change is ``eco/release_1_2.patch``. Make applies it to a copy of the sources under ``build/eco``, and the flow's own synthesis of that copy gives the netlist that ``equiv`` proves the layout against. The new RTL term is ``strobe_refused = prm_epoch && pending``, ORed into the epoch error.
 - The patch stage first holds the rebuilt release 1.1 layout to ``runs/release_1_1.fingerprint`` (its GDS layer by layer and its DEF section by section) and stops on any difference.
 - ``eco/release_1_2.tcl`` finds its nets by query: the gated strobe behind the ``prm_epoch`` port buffer, the pending register's true output, the accepted-strobe gate, and the two gates that give the incomplete-record error in both polarities, which are the only gates behind the accepted strobe that reach nothing but the epoch counter. The ``ID`` read is the D input of the read-data register of bit 27, since no other register has a bit above 23.
-- The incomplete-record error is X = (A1 | A2) & B, with B the accepted strobe, and the new error is X | R with R = strobe & pending. Since X | R = (A1 | A2 | R) & (B | R), the two error gates keep their outputs, whose wires cross the SRAM column to the counter, and only their A2 and B inputs move to two new nets built beside them, with an AO22 (A2 | R) and an AOI21 with an inverter (B | R). A first patch at the gates' outputs put new wires over the SRAM, in windows that none of 15 draws of the sign-off DRC took (run r13's record).
+- The incomplete-record error is X = (A1 | A2) & B, with B the accepted strobe, and the new error is X | R with R = strobe & pending. Since X | R = (A1 | A2 | R) & (B | R), the two error gates keep their outputs, whose wires cross the SRAM column to the counter, and only their A2 and B inputs move to two new nets built beside them, with an AO22 (A2 | R) and an AOI21 with an inverter (B | R). A first patch at the gates' outputs put new wires over the SRAM, in windows that none of 17 draws of the sign-off DRC took (run r13's record).
 - ``ID`` bit 0 is forced low on a read of ``ID`` by an inverter and a NOR2, and bit 1 high by a NOR2 and an inverter, at the D inputs of the two read-data registers.
 - Each part takes the spare group with the cells it needs that lies nearest to the cells it joins. No cell is added, removed, moved, resized or swapped.
 - ``eco/route_patch.py`` routes the changed nets in a scratch copy of the block, read from DEF, in which every other net's wires are special wires that the router must avoid but cannot move, and copies only the changed nets' wires back into the block. The stock incremental router rerouted whole regions, clock nets included, and the scratch copy read from the database crashed the router as it wrote its access points.

@@ -37,9 +37,10 @@ and none of their results was kept.
 - The first patch rebuilt the epoch error at the outputs of the two error
   gates, with two NAND2 and an AOI21 of spare group 6. The stock
   incremental router (``global_route -start_incremental`` and
-  ``-end_incremental``, then ``detailed_route``) worked through the whole
-  die: after 7 minutes its first iteration had done 10%, at 0 violations,
-  so it was rerouting every net, clock nets included. It was stopped.
+  ``-end_incremental``, then ``detailed_route``) worked through every
+  region of the die: after 7 minutes on 3 threads its first iteration had
+  done 10%, at 0 violations. It was stopped, so whether it would have moved
+  other nets' wires was not seen.
 - Routing the changed nets in a scratch copy with every other net held as
   special wires worked, but the scratch copy read from the database
   crashed the router as it wrote its access points (``Signal 11`` in
@@ -53,10 +54,12 @@ and none of their results was kept.
   M6 across the SRAM column between the stream logic (x about 35 um) and
   the epoch counter (x about 57 um). Four of its windows (4,16, 4,17,
   5,16 and 5,17) lie over the parameter SRAM ``u_prm2``. The sign-off
-  DRC draws windows at random by seed, and in 15 draws (the sign-off
-  draw, seeds 1 to 4 of run r12 and seeds 5 to 16 streamed from r12's
-  layout and stopped) 208 of the 300 windows came up, none of them
-  mostly over an SRAM. The patch could not have been covered.
+  DRC draws 60 windows by seed. In 17 draws (the sign-off draw and seeds
+  1 to 4 of run r12, and seeds 5 to 16 streamed from r12's layout and
+  stopped) 208 of the 300 windows came up and 92 never did, where a
+  uniform draw would leave about 7. Those four windows were among the 92,
+  so the patch could not be covered in any number of draws that we could
+  afford.
 - The patch was therefore moved to the inputs of the two error gates,
   whose outputs keep their wires across the SRAM column (see the
   specification, "Release 1.2: a metal-only change"). On r12's database
@@ -191,7 +194,7 @@ What failed or went unchecked
 
 - The patch stage writes its SDC without constraints loaded, so the stock final report of the ``patch`` variant times nothing. Nothing reads that report or that SDC: sign-off, the views and the patch report use the constraint files. It is left as it is, since a fix changes a patch-stage input.
 - The spare-cell lines of ``check_latency.py`` and ``check_xprop.py`` still say that the spare cells drive nothing or have open outputs, which is no longer true of the seven in use. Their simulations include those cells as they are connected.
-- Windows over the SRAMs are never drawn by the sign-off DRC (92 of the 300 windows came up in none of 15 draws). The patch avoids them, so its coverage does not rest on them, but a later patch that must cross an SRAM column with new wires cannot be covered this way.
+- 92 of the 300 windows, the four over ``u_prm2`` where the first patch crossed among them, came up in none of 17 sign-off DRC draws. The patch avoids them, so its coverage does not rest on them, but a later patch with new wires there may not be coverable by more draws.
 - ``eco/patch_windows.py`` reads wire shapes as centre lines and places a draw from the extent of its cuts. Its cases in CI cover its parser and its coverage logic; a draw that straddles two windows would be judged by its centre.
 - Gate-level simulation of the new bench test ran only inside sign-off's ``gatesim`` check (pass), not on its own.
 - The same-cycle rule for a refused strobe and an ``ERRORS`` clear cannot be told apart at the ports from a clear one cycle later, so the bench does not check it (the interface specification leaves the clear's cycle free within 1 us).

@@ -101,9 +101,10 @@ with spare cells on release 1.1's rebuilt and fingerprinted layout, routed
 with every other wire held, and signed off with its own configuration.
 `signoff/pending` is empty.
 
-Open: nothing in the sign-off. The sign-off DRC never draws the windows
-over the SRAMs, so a later metal fix whose new wires must cross an SRAM
-column cannot have its DRC windows covered by more draws. The patch
+Open: nothing in the sign-off. 92 of the die's 300 windows, among them
+the four over the parameter SRAM `u_prm2`, came up in none of 17
+sign-off DRC draws, so a later metal fix with new wires there may not be
+coverable by more draws. The patch
 stage's SDC is written without constraints, so the stock final report of
 the patch variant times nothing (nothing reads it). Run r13's record lists
 what else went unchecked.
