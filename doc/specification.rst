@@ -489,5 +489,5 @@ alone).
 - The incomplete-record error is X = (A1 | A2) & B, with B the accepted strobe, and the new error is X | R with R = strobe & pending. Since X | R = (A1 | A2 | R) & (B | R), the two error gates keep their outputs, whose wires cross the SRAM column to the counter, and only their A2 and B inputs move to two new nets built beside them, with an AO22 (A2 | R) and an AOI21 with an inverter (B | R). A first patch at the gates' outputs put new wires over the SRAM, in windows that none of 17 draws of the sign-off DRC took (run r13's record).
 - ``ID`` bit 0 is forced low on a read of ``ID`` by an inverter and a NOR2, and bit 1 high by a NOR2 and an inverter, at the D inputs of the two read-data registers.
 - Each part takes the spare group with the cells it needs that lies nearest to the cells it joins. No cell is added, removed, moved, resized or swapped.
-- ``eco/route_patch.py`` routes the changed nets in a scratch copy of the block, read from DEF, in which every other net's wires are special wires that the router must avoid but cannot move, and copies only the changed nets' wires back into the block. The stock incremental router rerouted whole regions, clock nets included, and the scratch copy read from the database crashed the router as it wrote its access points.
+- ``eco/route_patch.py`` routes the changed nets in a scratch copy of the block, read from DEF, in which every other net's wires are special wires that the router must avoid but cannot move, and copies only the changed nets' wires back into the block. The stock incremental router can move neighbouring wires, clock nets among them, whatever their wire type or dont_touch mark (the sign-off command's notes on closing), and in a trial it worked through every region of the die. A scratch copy read from the database crashed the router as it wrote its access points.
 - The sign-off configuration ``signoff/mpr_1_2.toml`` has the same limits, a ``[frozen]`` table against release 1.1's database, and goals of no cell added, removed, resized or moved and at most 16 nets routed again.
