@@ -138,7 +138,7 @@ version 2) was reviewed as a plan before the patch was written.
      - Editing ``rtl/`` in place would leave no way to rebuild release 1.1's database, which the metal-only patch needs as its start.
      - high
      - The RTL, bench and model change is ``eco/release_1_2.patch``, which make applies to a copy under ``build/eco``. The frozen sources and flow scripts are unchanged, and ``make signoff RELEASE=1.1`` still builds and signs off release 1.1.
-     - run r13: release 1.1's database, rebuilt by make from the unchanged sources and flow, matches release 1.1's fingerprint. ``make signoff RELEASE=1.1`` was not run again after its configuration was split into ``signoff/mpr.toml`` and ``signoff/mpr_block.toml``; CI's function checks read that configuration
+     - run r13: release 1.1's database, rebuilt by make from the unchanged sources and flow, matches release 1.1's fingerprint. ``make signoff RELEASE=1.1`` on the same build, after the configuration was split into ``signoff/mpr.toml`` and ``signoff/mpr_block.toml``, gave SIGNOFF PASS with every own script passing
    * - C3
      - ``[frozen]`` compares the patched layout with a rebuild of release 1.1, which could differ from the layout that was released, and the metal change would then fit a base that was never made.
      - high

@@ -25,7 +25,12 @@ them. It ran, in 1 h 8 min:
 On the same build, three more runs went side by side: ``make views`` (4
 threads), ``signoff run signoff/mpr_1_2.toml --release`` (5 threads) and
 ``make drc-draws`` (4 threads). ``make release`` runs the same three one
-after another.
+after another. Last, ``make signoff RELEASE=1.1`` (6 threads, output folders
+``build/signoff/full_1_1`` and ``own_1_1``) signed off release 1.1's
+database again at abb72c4, to show that the split of the sign-off
+configuration leaves release 1.1 as it was: SIGNOFF PASS, 30 checks
+passed (``frozen``, antenna, rebuilt and levels N/A), the record within
+2% of release 1.2's figures, and every own script passed.
 
 Trials on r12's database
 ------------------------

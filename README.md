@@ -28,7 +28,7 @@ Tags do not travel with the repository, so the releases are listed here.
 |---|---|---|---|
 | 1.0 | 859c3f6 | r10 | First release: SIGNOFF PASS and every own script; the views read-back missed 17 of 1,848 port checks by up to 7.7 ps, so it was released, not signed off in full |
 | 1.1 | d36a141 | r12 | Same RTL, outline, pins, clocks and limits on a new placement: a buffer at every switching port's pin, 38 spare-cell groups for metal-only fixes, 35 ps of extra hold margin on the input paths before routing. Signed off in full from an empty build folder, views read back |
-| 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full from an empty build folder with its own configuration, views read back, the patch's DRC windows checked |
+| 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full with its own configuration from an empty build folder, in which release 1.1's stages were built at 4b02dcb; views read back, the patch's DRC windows checked |
 
 ## Targets and results
 
@@ -112,10 +112,11 @@ what else went unchecked.
 Release 1.1 is still built by make: `make eco` builds its database from
 the same sources and flow (run r13 rebuilt it and matched its
 fingerprint), and `make signoff RELEASE=1.1` and `make views RELEASE=1.1`
-sign it off and write its views. Those two were not run again after the
-sign-off configuration was split into `signoff/mpr.toml` (release 1.1),
-`signoff/mpr_1_2.toml` (release 1.2) and the shared
-`signoff/mpr_block.toml`; CI's function checks read `signoff/mpr.toml`.
+sign it off and write its views. On run r13's build, at abb72c4, `make
+signoff RELEASE=1.1` (6 threads, with its own output folders) gave
+SIGNOFF PASS with `signoff/mpr.toml` (30 checks passed, the record within
+2% of release 1.2's figures) and every own script passed. `make views
+RELEASE=1.1` was not run again.
 
 ## Use
 
