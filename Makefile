@@ -4,20 +4,16 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CORES ?= 8
 
-# Release 1.2 is release 1.1's routed block with a metal-only patch (eco/).
-# RELEASE=1.1 builds, signs off and writes the views of release 1.1 alone.
-RELEASE ?= 1.2
-
 .PHONY: ci function bench model-test model-cases fanout floorplan-check early
 
 # CI
-ci: function eco-bench model-test check-tests place fanout floorplan-check place-check early
+ci: function model-test check-tests place fanout floorplan-check place-check early
 
 function:
-	$(SIGNOFF) run signoff/mpr.toml -j $(CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	$(SIGNOFF) run signoff/mpr_1g1.toml -j $(CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
-	$(SIGNOFF) run signoff/mpr.toml -j $(CORES) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/mpr_1g1.toml -j $(CORES) --only lock,design,bench --out build/signoff/bench
 
 # MODEL
 model-test:
@@ -39,6 +35,5 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config flow/config.mk --chains $(FLOW_RESULTS)/chains.json
 
 early: place
-	$(SIGNOFF) run signoff/mpr.toml -j $(CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
-include eco/eco.mk
+	$(SIGNOFF) run signoff/mpr_1g1.toml -j $(CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 include signoff/signoff.mk

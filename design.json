@@ -22,8 +22,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": 0.909,
+   "target_ns": 0.909
   },
   {
    "port": "pclk",
@@ -68,7 +68,8 @@
    "+test=code_wrap",
    "+test=restart_rays",
    "+test=early_load",
-   "+test=continuity"
+   "+test=continuity",
+   "+test=refused_epoch"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -100,10 +100,10 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[0]}]
 # one core period to stay ahead of the toggle.
 
 # clk to pclk data within one core period, whatever the clock latencies
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909
 
 # pclk to clk data within one core period, whatever the clock latencies
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
 
 # no hold relation between the asynchronous clocks, clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

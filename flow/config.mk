@@ -9,7 +9,7 @@ export MPR_ROOT
 export VERILOG_FILES = $(sort $(wildcard $(MPR_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(MPR_ROOT)/constraints/mpr.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 909
 export CORNER = WC
 
 # LVT gives the flip-flops, the clock tree and most logic. SLVT is kept out of

@@ -61,7 +61,7 @@ FLOW_GRT_SETTINGS = $(FLOW_CTS_SETTINGS)
 FLOW_ROUTE_SETTINGS = $(FLOW_GRT_SETTINGS)
 FLOW_FINAL_SETTINGS = $(FLOW_ROUTE_SETTINGS)
 FLOW_ECO_SETTINGS = $(FLOW_FINAL_SETTINGS) / $(FLOW_ECO_VT)
-FLOW_VIEWS_SETTINGS = $(FLOW_ECO_SETTINGS) / release $(RELEASE)
+FLOW_VIEWS_SETTINGS = $(FLOW_ECO_SETTINGS)
 
 $(FLOW_WORK)/%.sha: flow-stamps
 	@mkdir -p $(@D)
@@ -138,14 +138,7 @@ FLOW_VIEW_MODES = func shift
 FLOW_VIEW_MODELS = func
 FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
 FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
-#
-# Release 1.2's views come from the patched block, release 1.1's from the
-# flow's ECO step.
-ifeq ($(RELEASE),1.1)
 FLOW_VIEW_VARIANT = eco
-else
-FLOW_VIEW_VARIANT = patch
-endif
 FLOW_VIEW_RESULTS = $(FLOW_WORK)/results/asap7/mpr/$(FLOW_VIEW_VARIANT)
 FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=$(FLOW_VIEW_VARIANT) \
   VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODELS='$(FLOW_VIEW_MODELS)' VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl

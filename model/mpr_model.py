@@ -13,6 +13,7 @@ SWAP_DELAY_FRAMES = 2
 
 DEFAULT_LANE_ENABLE = 0xFF
 DEFAULT_SHIFT = 12
+ERROR_COUNT_MAX = 255
 
 MASK_32 = (1 << 32) - 1
 ACCUMULATOR_BITS = 29
@@ -239,6 +240,11 @@ class FrameResult:
     word: int
     saturation: int
     sticky_saturation: int
+    epoch_errors: int = 0
+
+
+def count_error(count):
+    return min(count + 1, ERROR_COUNT_MAX)
 
 
 class Renderer:
@@ -258,6 +264,7 @@ class Renderer:
         self.shift = DEFAULT_SHIFT
         self.sticky_saturation = 0
         self.index_errors = 0
+        self.epoch_errors = 0
 
     def configure(self, lane_enable, shift):
         self.lane_enable = lane_enable & 0xFF
@@ -266,16 +273,22 @@ class Renderer:
     def clear_saturation(self, lanes):
         self.sticky_saturation &= ~lanes
 
+    def clear_errors(self):
+        self.index_errors = 0
+        self.epoch_errors = 0
+
     def write_record(self, record):
         record = as_record(record)
         if record.ray >= RAYS:
-            self.index_errors += 1
+            self.index_errors = count_error(self.index_errors)
             return
         self.pages[1 - self.active_page][record.ray] = record
 
     def strobe(self):
         if self.swap_frame is None:
             self.swap_frame = self.frame + SWAP_DELAY_FRAMES
+        else:
+            self.epoch_errors = count_error(self.epoch_errors)
 
     def swap_pages(self):
         self.active_page = 1 - self.active_page
@@ -328,19 +341,19 @@ class Renderer:
         return pack_word(samples), saturation
 
     def step(self, records=(), strobe=False):
-        """Render one frame; records are written in its window and a strobe is sampled in it."""
+        """Render one frame; records are written in its window, then strobe (a flag or a count of cycles) is sampled."""
         if self.swap_frame == self.frame:
             self.swap_pages()
 
         word, saturation = self.output_stage(self.render_slots())
         self.sticky_saturation |= saturation
-        result = FrameResult(self.segment, self.frame, word, saturation, self.sticky_saturation)
 
         for record in records:
             self.write_record(record)
-        if strobe:
+        for _ in range(int(strobe)):
             self.strobe()
 
+        result = FrameResult(self.segment, self.frame, word, saturation, self.sticky_saturation, self.epoch_errors)
         self.frame += 1
         return result
 
@@ -353,9 +366,11 @@ class Record:
     value: object
 
 
+# Cycles with the strobe high in the frame; all but an accepted first one are refused.
 @dataclass(frozen=True)
 class Strobe:
     frame: int
+    cycles: int = 1
 
 
 @dataclass(frozen=True)
@@ -369,6 +384,12 @@ class Configure:
 class ClearSaturation:
     frame: int
     lanes: int
+
+
+# Applied before the frame's strobes, so a strobe in the clearing cycle counts after the clear.
+@dataclass(frozen=True)
+class ClearErrors:
+    frame: int
 
 
 @dataclass(frozen=True)
@@ -408,9 +429,11 @@ def run_segment(renderer, events, last_frame):
                 renderer.configure(event.lane_enable, event.shift)
             elif isinstance(event, ClearSaturation):
                 renderer.clear_saturation(event.lanes)
+            elif isinstance(event, ClearErrors):
+                renderer.clear_errors()
         records = [event.value for event in frame_events if isinstance(event, Record)]
-        strobe = any(isinstance(event, Strobe) for event in frame_events)
-        results.append(renderer.step(records, strobe))
+        strobes = sum(event.cycles for event in frame_events if isinstance(event, Strobe))
+        results.append(renderer.step(records, strobes))
     return results
 
 

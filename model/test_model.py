@@ -3,7 +3,9 @@ import unittest
 
 from ca_code import CODE_TABLE, first_chips_octal
 from mpr_model import (
+    ERROR_COUNT_MAX,
     QUARTER_WAVE,
+    ClearErrors,
     ClearSaturation,
     Configure,
     CoreReset,
@@ -277,6 +279,48 @@ class RenderTest(unittest.TestCase):
         self.assertEqual([result.word for result in after_reset[:6]], [0] * 6)
         self.assertEqual(lane_sample(after_reset[6]), (-125, 0))
         self.assertEqual(after_reset[6].sticky_saturation, 0)
+
+
+class RefusedStrobeTest(unittest.TestCase):
+    def test_refused_strobes_counted(self):
+        # accepted in frame 4 with two more cycles held, refused in frame 5 (the swap frame),
+        # accepted again in frame 6 after the swap, refused in frame 7
+        first = lane_zero_record()
+        second = lane_zero_record(gains=[2000] + [0] * 8, restart=0)
+        events = [Record(3, first), Strobe(4, cycles=3), Strobe(5), Record(6, second),
+                  Strobe(6), Strobe(7, cycles=2), End(9)]
+        results = run(events)
+        self.assertEqual([result.epoch_errors for result in results],
+                         [0, 0, 0, 0, 2, 3, 3, 5, 5, 5])
+
+        # the refused strobes move neither swap: the first in frame 6, the second in frame 8
+        samples = [lane_sample(result) for result in results]
+        self.assertEqual(samples[6], (-125, 0))
+        self.assertEqual(samples[7], (-125, 0))
+        self.assertEqual(samples[8], (-250, -1))
+
+    def test_held_strobe_saturates(self):
+        # three frames held without a break: accepted in frames 4 and 6, refused in every other cycle
+        renderer = Renderer()
+        counts = [renderer.step(strobe={4: 100, 5: 100, 6: 100}.get(frame, 0)).epoch_errors for frame in range(8)]
+        self.assertEqual(counts[4], 99)
+        self.assertEqual(counts[5], 199)
+        self.assertEqual(counts[6], ERROR_COUNT_MAX)
+        self.assertEqual(counts[7], ERROR_COUNT_MAX)
+        self.assertEqual(renderer.swap_frame, 8)
+
+    def test_clear_meets_refused_strobe(self):
+        # the clear is applied before frame 6's strobes, so the first one counts after it
+        events = [Strobe(5, cycles=3), ClearErrors(6), Strobe(6, cycles=4), ClearErrors(8), End(9)]
+        results = run(events)
+        self.assertEqual([result.epoch_errors for result in results[5:]], [2, 4, 4, 0, 0])
+
+    def test_core_reset_clears_count_and_pending_swap(self):
+        events = [Strobe(4), Strobe(5, cycles=7), CoreReset(5), Strobe(0, cycles=3), End(3)]
+        results = run(events)
+        self.assertEqual(results[5].epoch_errors, 7)
+        after_reset = results[6:]
+        self.assertEqual([result.epoch_errors for result in after_reset], [2, 2, 2, 2])
 
 
 if __name__ == "__main__":

@@ -30,7 +30,7 @@ module mpr_apb #(
   localparam logic [9:0] STATUS_INDEX = 10'd3;
   localparam logic [9:0] SAT_INDEX = 10'd4;
   localparam logic [9:0] ERRORS_INDEX = 10'd5;
-  localparam logic [31:0] ID_VALUE = {24'h4D5052, 4'(LANES), 4'h1};
+  localparam logic [31:0] ID_VALUE = {24'h4D5052, 4'(LANES), 4'h2};
 
   // RESET LEAVES
   // Copy 1 is the pready port, low exactly in the cycles whose closing edge

@@ -85,11 +85,15 @@ module mpr_stream (
   // seen at a frame's last cycle arms at once, so the swap always falls on
   // the second frame start after that frame. The cycle before frame 0 is
   // still reset time, so a strobe sampled at its end is ignored.
+  // A strobe refused while a swap is pending counts as an epoch error. No
+  // beat is accepted then, so it never meets the incomplete-record error.
   logic strobe_taken;
+  logic strobe_refused;
   logic epoch_error;
 
   assign strobe_taken = prm_epoch && running && !pending;
-  assign epoch_error = strobe_taken && count_after != 2'd0;
+  assign strobe_refused = prm_epoch && pending;
+  assign epoch_error = strobe_refused || (strobe_taken && count_after != 2'd0);
 
   // NEXT STATE
   // The port stays closed through the write cycle too, so a record that

@@ -159,7 +159,7 @@ def main():
     arguments = argparse.ArgumentParser(description="latency of a gate-level netlist against the RTL")
     arguments.add_argument("netlist")
     arguments.add_argument("--design", default="design.json")
-    arguments.add_argument("--config", default="signoff/mpr.toml", help="signoff configuration with the macro models")
+    arguments.add_argument("--config", default="signoff/mpr_1g1.toml", help="signoff configuration with the macro models")
     arguments.add_argument("--work", default="build/latency")
     options = arguments.parse_args()
 

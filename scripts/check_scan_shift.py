@@ -170,7 +170,7 @@ def main():
     arguments = argparse.ArgumentParser(description="scan shift simulation through every chain")
     arguments.add_argument("design", help="stitched netlist (.v) or database (.odb)")
     arguments.add_argument("--chains", required=True, help="chain description written by the stitching")
-    arguments.add_argument("--config", default="signoff/mpr.toml", help="signoff configuration with the macro models")
+    arguments.add_argument("--config", default="signoff/mpr_1g1.toml", help="signoff configuration with the macro models")
     arguments.add_argument("--scan-enable", default="scan_en")
     arguments.add_argument("--work", default="build/scan_shift")
     options = arguments.parse_args()

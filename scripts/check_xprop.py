@@ -273,7 +273,7 @@ def main():
     arguments = argparse.ArgumentParser(description="four-state simulation: no control output is X after reset")
     arguments.add_argument("netlist", nargs="?", help="gate-level netlist of mpr; the RTL of design.json if left out")
     arguments.add_argument("--design", default="design.json")
-    arguments.add_argument("--config", default="signoff/mpr.toml", help="signoff configuration with the macro models")
+    arguments.add_argument("--config", default="signoff/mpr_1g1.toml", help="signoff configuration with the macro models")
     arguments.add_argument("--work", default="build/xprop")
     options = arguments.parse_args()
 

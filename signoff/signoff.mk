@@ -3,17 +3,10 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= $(or $(CORES),8)
 SIGNOFF_ARGS ?=
 SIGNOFF_FLOW ?= $(or $(FLOW_WORK),build/flow)/results/asap7/mpr
-ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG = signoff/mpr.toml
+SIGNOFF_CONFIG = signoff/mpr_1g1.toml
 SIGNOFF_DESIGN = design.json
 SIGNOFF_STAGE ?= eco/6_final
 SIGNOFF_INPUTS =
-else
-SIGNOFF_CONFIG = signoff/mpr_1_2.toml
-SIGNOFF_DESIGN = $(ECO_DESIGN)
-SIGNOFF_STAGE ?= patch/6_final
-SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH)
-endif
 SIGNOFF_RESULTS = $(SIGNOFF_FLOW)/base
 SIGNOFF_DATABASE = $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_OUT = build/signoff/full
@@ -21,9 +14,6 @@ SIGNOFF_OWN = build/signoff/own
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
 OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew
-ifneq ($(RELEASE),1.1)
-OWN_CHECKS += own-patch
-endif
 
 .PHONY: signoff own-checks release $(OWN_CHECKS)
 
@@ -84,17 +74,9 @@ own-clock-slew: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/clock_slew_sweep.py $(SIGNOFF_OUT)/layout/final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef --work $(SIGNOFF_OWN)/clock_slew --table $(SIGNOFF_OWN)/clock_slew.tsv
 
-# The patch's nets, layers, windows and the slack through it, on the
-# sign-off run's parasitics.
-own-patch: $(SIGNOFF_DATABASE)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) patch-report
-
 # RELEASE
 # The views with their read-back, the release bars on the judged layout
-# with nothing open, and for release 1.2 the DRC draws that cover the patch.
+# with nothing open.
 release: $(SIGNOFF_DATABASE) $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --release --out build/signoff/release
-ifneq ($(RELEASE),1.1)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drc-draws
-endif

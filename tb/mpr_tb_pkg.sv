@@ -14,7 +14,7 @@ package mpr_tb_pkg;
   localparam logic [11:0] ADDR_STATUS  = 12'h00C;
   localparam logic [11:0] ADDR_SAT     = 12'h010;
   localparam logic [11:0] ADDR_ERRORS  = 12'h014;
-  localparam logic [31:0] ID_VALUE     = 32'h4D50_5281;
+  localparam logic [31:0] ID_VALUE     = 32'h4D50_5282;
 
   // RESET CONFIGURATION
   localparam logic [7:0] DEFAULT_LANE_EN = 8'hFF;

@@ -1,4 +1,4 @@
-include = ["signoff/mpr.limits.toml", "signoff/mpr_block.toml"]
+include = ["signoff/mpr_1g1.limits.toml", "signoff/mpr_block.toml"]
 design = "design.json"
 patience = 6
 
