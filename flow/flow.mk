@@ -168,6 +168,23 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/place_netlist.tcl fl
 place-check: place
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place run
 
+# PATH GROUPS
+# The endpoints within PATH_GROUPS_SLACK of failing at a stage, grouped by
+# pipeline edge, port and crossing. PATH_GROUPS_SPEF times a routed stage
+# on extracted parasitics.
+PATH_GROUPS_STAGE ?= 3_place
+PATH_GROUPS_SLACK ?= 60
+PATH_GROUPS_SPEF ?=
+PATH_GROUPS_OUT = $(FLOW_WORK)/path_groups_$(notdir $(PATH_GROUPS_STAGE))
+
+.PHONY: path-groups
+
+path-groups: $(FLOW_RESULTS)/$(PATH_GROUPS_STAGE).odb
+	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) RUN_SCRIPT=$(CURDIR)/flow/path_groups.tcl RUN_LOG_NAME_STEM=path_groups_$(notdir $(PATH_GROUPS_STAGE)) \
+	  PATH_GROUPS_STAGE=$(CURDIR)/$(FLOW_RESULTS)/$(PATH_GROUPS_STAGE) PATH_GROUPS_SLACK=$(PATH_GROUPS_SLACK) PATH_GROUPS_SPEF=$(PATH_GROUPS_SPEF) \
+	  PATH_GROUPS_TSV=$(CURDIR)/$(PATH_GROUPS_OUT).tsv run
+	$(PYTHON) scripts/path_groups.py $(PATH_GROUPS_OUT).tsv --title "Path groups at $(notdir $(PATH_GROUPS_STAGE))" > $(PATH_GROUPS_OUT).rst
+
 # PICTURE
 place-image: place
 	$(FLOW_OPENROAD) -python -exit flow/place_image.py dump $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.json

@@ -67,7 +67,7 @@ module mpr_stream (
 
   assign accept = prm_valid && ready;
   assign complete = accept && beat_count == 2'd2 && prm_last;
-  assign index_bad = prm_data[124:118] > 7'd95;
+  assign index_bad = prm_data[124] && prm_data[123];    // index above 95
   assign record_taken = complete && !index_bad;
   assign index_error = complete && index_bad;
 
@@ -172,19 +172,28 @@ module mpr_stream (
   // The ray index is split into a registered block select (ray / 8, high in
   // the write cycle only) and a decode of the low bits, so no register
   // reaches all 96 flags.
-  logic [3:0]        block_next;
   logic [BLOCKS-1:0] write_block;
   logic [7:0]        ray_low;
   logic [RAYS-1:0]   ray_set;
 
-  assign block_next = record_taken ? prm_data[124:121] : record[2][124:121];
+  // The select is built from the beat as it arrives, next to the held
+  // record, and not from a mux behind record_taken: the port paths then pass
+  // three gates. A record is taken only while ready is high, and ready is
+  // low whenever a record is held (full), so the two terms never meet. A
+  // block below BLOCKS also has an index below 96.
+  logic last_beat_ready;     // a last beat now completes a record
+  logic held_waiting;        // a held record is not written yet
+
+  assign last_beat_ready = ready && beat_count == 2'd2;
+  assign held_waiting = full && !prm_wr_en;
 
   always_ff @(posedge clk) begin
     for (int block = 0; block < BLOCKS; block++) begin
       if (!leaf_n[LEAF_WRITE]) begin
         write_block[block] <= 1'b0;
       end else begin
-        write_block[block] <= write_next && block_next == 4'(block);
+        write_block[block] <= window_ahead && ((prm_valid && prm_last && last_beat_ready && prm_data[124:121] == 4'(block))
+                                               || (held_waiting && record[2][124:121] == 4'(block)));
       end
     end
   end
