@@ -35,6 +35,7 @@ Placement and pins
 - Signals use M1 to M7. M8 and M9 carry the block's supply pins as a mesh of 1.6 um straps.
 - The abstract obstructs M1 to M9 over the whole block except a strip 2.1 um high along the south edge, which holds no shape of the block. Die wiring crosses the block only in that strip.
 - The block is placed unmirrored (R0), so that its pins face the geometry engine, the upconverter and the APB and clock trunk, and its supply pins meet the bumps below.
+- Every later release is a drop-in for release 1.1's outline and pins, supply pins included. ``make own-dropin`` holds the final DEF's ``DIEAREA`` statement and ``PINS`` section to ``runs/release_1_1.fingerprint`` and fails on any difference, a pin moved by one track among them. The final DEFs of releases 1.1 and 1.2 from run r13's build pass it.
 
 Four instances side by side
 ---------------------------

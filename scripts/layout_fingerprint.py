@@ -293,13 +293,9 @@ def write(options):
     return 0
 
 
-def check(options):
-    recorded = read_fingerprint(options.fingerprint)
-    lines, seconds = measure(options.gds, options.def_file)
-    current = {key: (digest.hash.hexdigest(), digest.count) for key, digest in lines.items()}
+def compare(recorded, current, keys, fingerprint, seconds):
     unit = {"gds": "shapes", "def": "lines"}
     differing = 0
-    keys = ordered(list(recorded) + [key for key in current if key not in recorded])
     for key in keys:
         kind, name = key
         noun = "instances" if key == ("gds", "instances") else unit[kind]
@@ -315,11 +311,37 @@ def check(options):
         differing += 1
     total = len(keys)
     if differing:
-        print(f"layout_fingerprint: FAIL {differing} of {total} lines differ from {options.fingerprint} "
-              f"({seconds:.1f} s)")
+        print(f"layout_fingerprint: FAIL {differing} of {total} lines differ from {fingerprint} ({seconds:.1f} s)")
         return 1
-    print(f"layout_fingerprint: PASS {total} lines equal to {options.fingerprint} ({seconds:.1f} s)")
+    print(f"layout_fingerprint: PASS {total} lines equal to {fingerprint} ({seconds:.1f} s)")
     return 0
+
+
+def check(options):
+    recorded = read_fingerprint(options.fingerprint)
+    lines, seconds = measure(options.gds, options.def_file)
+    current = {key: (digest.hash.hexdigest(), digest.count) for key, digest in lines.items()}
+    keys = ordered(list(recorded) + [key for key in current if key not in recorded])
+    return compare(recorded, current, keys, options.fingerprint, seconds)
+
+
+# The named sections of a DEF alone, for a layout that must keep only some
+# of the recorded one (outline and pins of a drop-in).
+def check_def(options):
+    recorded = read_fingerprint(options.fingerprint)
+    keys = []
+    for name in options.sections:
+        key = ("def", name)
+        if key not in recorded:
+            raise FingerprintError(f"{options.fingerprint} records no def {name} line")
+        if key in keys:
+            raise FingerprintError(f"def {name} is named twice")
+        keys.append(key)
+    started = time.monotonic()
+    lines = def_lines(options.def_file)
+    seconds = time.monotonic() - started
+    current = {key: (lines[key].hash.hexdigest(), lines[key].count) for key in keys if key in lines}
+    return compare(recorded, current, keys, options.fingerprint, seconds)
 
 
 def main():
@@ -333,14 +355,21 @@ def main():
     checker.add_argument("fingerprint")
     checker.add_argument("gds")
     checker.add_argument("def_file", metavar="def")
+    sections = commands.add_parser("check-def", help="hold some DEF sections of a layout to a fingerprint")
+    sections.add_argument("fingerprint")
+    sections.add_argument("def_file", metavar="def")
+    sections.add_argument("sections", nargs="+", metavar="section", help="DEF section to compare (DIEAREA, PINS)")
     options = arguments.parse_args()
 
-    if kdb is None:
+    # Only the GDS needs the klayout module.
+    if kdb is None and options.command != "check-def":
         print("layout_fingerprint: ERROR no klayout module in this Python (use $PYTHON_EXE)")
         return 2
     try:
         if options.command == "write":
             return write(options)
+        if options.command == "check-def":
+            return check_def(options)
         return check(options)
     except FingerprintError as error:
         print(f"layout_fingerprint: ERROR {error}")

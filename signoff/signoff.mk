@@ -13,7 +13,7 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_OWN = build/signoff/own
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
-OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew
+OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew own-dropin
 
 .PHONY: signoff own-checks release $(OWN_CHECKS)
 
@@ -30,8 +30,8 @@ signoff: $(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds $(SIGNOFF_INPU
 
 own-checks: $(OWN_CHECKS)
 
-# The flow's last stage writes the database with the GDS.
-$(SIGNOFF_DATABASE): $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds
+# The flow's last stage writes the database and the DEF with the GDS.
+$(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).def: $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds
 
 # FINAL NETLIST
 $(SIGNOFF_NETLIST): $(SIGNOFF_DATABASE)
@@ -73,6 +73,14 @@ own-port-wires: $(SIGNOFF_DATABASE)
 own-clock-slew: $(SIGNOFF_DATABASE)
 	$(PYTHON) scripts/clock_slew_sweep.py $(SIGNOFF_OUT)/layout/final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef --work $(SIGNOFF_OWN)/clock_slew --table $(SIGNOFF_OWN)/clock_slew.tsv
+
+# The die takes the block as a drop-in for release 1.2, which kept release
+# 1.1's outline and pins, so those two DEF sections must equal the released
+# fingerprint's.
+SIGNOFF_FINGERPRINT = runs/release_1_1.fingerprint
+
+own-dropin: $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).def
+	$(PYTHON) scripts/layout_fingerprint.py check-def $(SIGNOFF_FINGERPRINT) $< DIEAREA PINS
 
 # RELEASE
 # The views with their read-back, the release bars on the judged layout

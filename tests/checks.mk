@@ -8,7 +8,10 @@ define expect_exit
 endef
 
 # The layout fingerprint needs the klayout module, and its GDS cases are
-# generated under build/ because no GDS is kept in the repository.
+# generated under build/ because no GDS is kept in the repository. The
+# drop-in check compares the outline and the pins alone. Its moved pin's
+# case is derived from the base case by a generator, which CI runs again to
+# compare.
 FINGERPRINT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 FINGERPRINT_CASES = build/fingerprint
 FINGERPRINT = $(FINGERPRINT_CASES)/case.fingerprint
@@ -68,6 +71,13 @@ check-tests:
 	$(call expect_fingerprint,check $(FINGERPRINT) tests/cases/netlist_unreadable.v tests/cases/fingerprint_case.def,2)
 	$(call expect_fingerprint,check $(FINGERPRINT) $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_truncated.def,2)
 	$(call expect_fingerprint,check tests/cases/netlist_unreadable.v $(FINGERPRINT_CASES)/fingerprint_base.gds tests/cases/fingerprint_case.def,2)
+	$(FINGERPRINT_PYTHON) tests/cases/fingerprint_pin_moved.py $(FINGERPRINT_CASES)/fingerprint_pin_moved.def
+	diff tests/cases/fingerprint_pin_moved.def $(FINGERPRINT_CASES)/fingerprint_pin_moved.def
+	$(call expect_fingerprint,check-def $(FINGERPRINT) tests/cases/fingerprint_case.def DIEAREA PINS,0)
+	$(call expect_fingerprint,check-def $(FINGERPRINT) tests/cases/fingerprint_cell_moved.def DIEAREA PINS,0)
+	$(call expect_fingerprint,check-def $(FINGERPRINT) tests/cases/fingerprint_pin_moved.def DIEAREA PINS,1)
+	$(call expect_fingerprint,check-def $(FINGERPRINT) tests/cases/fingerprint_truncated.def DIEAREA PINS,2)
+	$(call expect_fingerprint,check-def $(FINGERPRINT) tests/cases/fingerprint_case.def DIEAREA BLOCKAGES,2)
 	rm -rf $(PATCH_WINDOWS_CASES)
 	$(PATCH_WINDOWS_PYTHON) tests/cases/patch_windows_draws.py $(PATCH_WINDOWS_CASES)
 	$(call expect_patch_windows,$(PATCH_WINDOWS_START) $(PATCH_WINDOWS_PATCHED) --json $(PATCH_WINDOWS_CASES)/findings.json,0,windows holding the patch: 6:)
