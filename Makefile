@@ -36,4 +36,5 @@ floorplan-check: place
 
 early: place
 	$(SIGNOFF) run signoff/mpr_1g1.toml -j $(CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+include eco/eco.mk
 include signoff/signoff.mk

@@ -478,10 +478,10 @@ Release 1.2: a metal-only change
 Release 1.2 counts strobes refused while a swap is pending as epoch errors
 and reads ``ID`` version 2 (see the interface specification, Epochs and
 Register map). It is made on release 1.1's routed block in the metal
-layers alone, as a mask change of a re-spin would be. The frozen sources
-and flow stay as they are, and make still builds release 1.1's database
-from them (``RELEASE=1.1`` signs off and writes the views of release 1.1
-alone).
+layers alone, as a mask change of a re-spin would be. Releases 1.1 and
+1.2 are built from commit abb72c4, whose ``eco/`` holds the patch and the
+change script named below. The sources of later releases carry release
+1.2's function.
 
 - The RTL, bench and reference-model change is ``eco/release_1_2.patch``. Make applies it to a copy of the sources under ``build/eco``, and the flow's own synthesis of that copy gives the netlist that ``equiv`` proves the layout against. The new RTL term is ``strobe_refused = prm_epoch && pending``, ORed into the epoch error.
 - The patch stage first holds the rebuilt release 1.1 layout to ``runs/release_1_1.fingerprint`` (its GDS layer by layer and its DEF section by section) and stops on any difference.
@@ -491,3 +491,118 @@ alone).
 - Each part takes the spare group with the cells it needs that lies nearest to the cells it joins. No cell is added, removed, moved, resized or swapped.
 - ``eco/route_patch.py`` routes the changed nets in a scratch copy of the block, read from DEF, in which every other net's wires are special wires that the router must avoid but cannot move, and copies only the changed nets' wires back into the block. The stock incremental router can move neighbouring wires, clock nets among them, whatever their wire type or dont_touch mark (the sign-off command's notes on closing), and in a trial it worked through every region of the die. A scratch copy read from the database crashed the router as it wrote its access points.
 - The sign-off configuration ``signoff/mpr_1_2.toml`` has the same limits, a ``[frozen]`` table against release 1.1's database, and goals of no cell added, removed, resized or moved and at most 16 nets routed again.
+
+Metal-only changes after release 1.2
+------------------------------------
+
+A late change to a released block is made as release 1.2 was, on the
+current build's routed database and in the metal layers alone. The
+release-specific files stay in commit abb72c4, and the tooling that any
+such change needs is kept in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Role
+   * - ``eco/spares.tcl``
+     - queries (a register by its RTL name, the net on a pin, drivers, loads, the registers that a net reaches), the spare group with the free cells that lies nearest to the cells it joins, and the connections, which lift and restore the ``dont_touch`` mark
+   * - ``eco/patch_connect.tcl``
+     - reads the start's final database, runs the change and writes it with the changed nets unrouted, listed in ``patch_nets.txt``
+   * - ``eco/route_patch.py``
+     - routes the listed nets with every other wire held
+   * - ``eco/compare_cones.py``, ``eco/patch_windows.py``, ``eco/patch_timing.tcl``
+     - the patch report
+
+``make patch`` and ``make patch-report`` take these variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``ECO_CHANGE``
+     - Tcl file that makes the change with ``eco/spares.tcl``
+     - none
+   * - ``ECO_FINGERPRINT``
+     - fingerprint of the released layout that the change was written against
+     - none
+   * - ``ECO_START``
+     - folder of the start's ``6_final`` database, DEF, GDS and SDC
+     - the build's ``eco`` variant
+   * - ``ECO_SOURCES``
+     - patch of the RTL, bench and model, applied to a copy under ``build/eco``
+     - none
+   * - ``ECO_SYNTH``
+     - synthesis of the changed sources
+     - the flow's synthesis of that copy
+   * - ``ECO_PARASITICS``, ``ECO_SDC``
+     - sign-off parasitics and the ``func`` constraints for the timing of the patch
+     - the sign-off run's, the current constraints
+
+- The start is held to ``ECO_FINGERPRINT`` (GDS layer by layer, DEF section by section) before the change is made, and a difference stops the patch.
+- A new net must be named ``eco_*``, because the timing report finds the paths through the patch by that prefix. The library refuses any other name.
+- The patched block takes the start's SDC, since a metal-only change keeps every constraint. Release 1.2's patch stage wrote its SDC without constraints, so its final report timed nothing (run r13's record).
+
+Replay of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+We replayed release 1.2's change on the library to show that the tooling
+still builds that patch. ``tests/cases/eco_replay_1_2.tcl`` is release
+1.2's change script with its procedures taken out. The start was release
+1.1's final database (``eco/6_final``) from run r13's build, copied into
+our own build folder, and the run used 4 threads::
+
+  make patch CORES=4 ECO_START=build/release_1_1/eco \
+    ECO_FINGERPRINT=runs/release_1_1.fingerprint ECO_CHANGE=tests/cases/eco_replay_1_2.tcl
+
+``make patch-report`` followed with the same variables, with run r13's two
+syntheses, its sign-off parasitics of release 1.2 and the 1.0 ns
+constraints of commit abb72c4.
+
+The replay gave release 1.2's patch exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r13 (release 1.2)
+     - Replay
+   * - Start against ``runs/release_1_1.fingerprint``
+     - 64 lines equal
+     - 64 lines equal
+   * - Spare groups, nets changed
+     - 5 and 1, 16 nets
+     - 5 and 1, the same 16 nets (``patch_nets.txt`` equal)
+   * - Held nets and shapes, nets routed
+     - 58,655 and 996,787, 16
+     - 58,655 and 996,787, 16
+   * - Router iterations, wire, vias
+     - 11 then 0 violations, 89 um, 222
+     - 11 then 0 violations, 89 um, 222
+   * - Final DEF, GDS
+     - -
+     - DEF byte for byte r13's, GDS equal to r13's in all 64 fingerprint lines
+   * - ``patch_windows.py``: nets rerouted, layers, windows
+     - 16, M1 to M5 and V1 to V4, 3,16 6,18 6,19
+     - the same (its JSON byte for byte r13's)
+   * - ``compare_cones.py``
+     - 10,286 of 10,296 points equal
+     - the same 10 registers differ
+   * - ``patch_timing.tcl``, least setup at SS, least hold at FF
+     - +81.1 ps, +47.7 ps
+     - both tables byte for byte r13's
+
+``make patch`` took 11 min 49 s: the start check 21 s, the change 2 min,
+the routing of the patch 4 min 26 s (1 min 5 s of it detailed routing),
+the final report 4 min 50 s and the GDS 12 s. ``make patch-report`` took
+8 min 33 s, most of it in the cone comparison. The final report of the
+patch now times the block with the start's constraints (worst setup
++22.28 ps, worst hold +3.00 ps, the flow's own figures at 1.0 ns), where
+run r13's reported no path.
+
+Not covered by the replay: the copy of the changed sources and its
+synthesis (``ECO_SOURCES``), for which run r13's synthesis of the patched
+copy stood in, and the DRC draws over the patch windows, which stay a
+sign-off step of the release that uses the patch.

@@ -10,8 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # port budgets from the tree's mean arrival.
 read_spef $::env(PATCH_SPEF)
 set ::clock_tree_built 1
-source $::env(MPR_ROOT)/constraints/mpr.sdc
-source $::env(MPR_ROOT)/constraints/mpr_func_case.sdc
+foreach file $::env(PATCH_SDC) {
+  source $file
+}
 
 # PATCHED PATHS
 # Every path through a spare cell of the patch passes one of its new nets.
