@@ -21,6 +21,7 @@
 set ::balance_tolerance 12.0       ;# ps
 set ::balance_rounds 10
 set ::balance_cell BUFx2_ASAP7_75t_L
+set ::balance_branch_cell BUFx12_ASAP7_75t_L
 
 # Whether a net reaches the clk port through buffers only
 proc ::ungated_from_clk {net} {
@@ -144,16 +145,50 @@ proc ::balance_report {label groups} {
   return [tcl::mathfunc::max {*}$means]
 }
 
-# One buffer ahead of a group's entry pin, beside its cell. The resizer
-# inserts it, so that the parasitics estimator sees the change (cells made
-# directly in the database left it inconsistent on the global routes,
-# EST-0104 in the next repair).
-proc ::balance_buffer {pin name} {
-  set inst [$pin getInst]
+# THE TREE ABOVE A GROUP
+# The nets from the clk port down to a group's entry pin, root first. A
+# buffer inserted on one of them delays every group below it, so an early
+# region is padded once, high in the tree, where the delay is common to
+# its paths and CRPR takes its OCV back, and not once per leaf.
+proc ::group_nets {pin} {
+  set nets {}
+  set net [$pin getNet]
+  while {$net != "NULL"} {
+    set nets [linsert $nets 0 $net]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+# One buffer ahead of a set of load pins, beside the cell that drives them
+# (or beside the single load). The resizer inserts it, so that the
+# parasitics estimator sees the change (cells made directly in the database
+# left it inconsistent on the global routes, EST-0104 in the next repair).
+proc ::balance_buffer {pins name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $::balance_cell \
-    -load_pins [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] \
+  set net [[lindex $pins 0] getNet]
+  set anchor [[lindex $pins 0] getInst]
+  set cell $::balance_cell
+  if {[llength $pins] > 1} {
+    set cell $::balance_branch_cell
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set anchor [$iterm getInst]
+      }
+    }
+  }
+  lassign [$anchor getLocation] x y
+  insert_buffer -buffer_cell $cell \
+    -load_pins [lmap pin $pins { sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
 }
@@ -161,33 +196,76 @@ proc ::balance_buffer {pin name} {
 # BALANCE
 # prefix names the new cells and nets; before and after are run around
 # each round's insertions (after must bring the parasitics up to date).
+# Each round finds, for every group that is still early, the highest net
+# above it whose groups are all early by more than the tolerance, and pads
+# that net (all its loads) by one branch buffer; a group under no such net
+# gets a balance buffer at its entry pin as before.
 proc ::clock_balance {label prefix before after} {
   set_case_analysis 0 [get_ports scan_en]
   set groups [::clock_groups]
   set target [::balance_report "$label, before" $groups]
   set added 0
+  set branches 0
   for {set round 0} {$round < $::balance_rounds} {incr round} {
     # The target stays that of the first measurement: taken again each
     # round, it chased the buffers' overshoot upwards (2,091 buffers and
     # 76 ps more insertion in a trial on run r08's tree).
-    set means [lmap group $groups { ::group_arrival [lindex $group 1] }]
-    set early {}
-    foreach group $groups mean $means {
-      if {$mean < $target - $::balance_tolerance} {
-        lappend early [lindex $group 0]
+    set margin [dict create]
+    set chains {}
+    foreach group $groups {
+      set early [expr {$target - [::group_arrival [lindex $group 1]]}]
+      set chain [::group_nets [lindex $group 0]]
+      lappend chains [list [lindex $group 0] $early $chain]
+      foreach net $chain {
+        set name [$net getName]
+        if {![dict exists $margin $name] || $early < [dict get $margin $name]} {
+          dict set margin $name $early
+        }
       }
     }
-    if {[llength $early] == 0} {
+    set nets {}
+    set pins {}
+    foreach entry $chains {
+      lassign $entry pin early chain
+      if {$early <= $::balance_tolerance} {
+        continue
+      }
+      set chosen ""
+      foreach net $chain {
+        if {[dict get $margin [$net getName]] > $::balance_tolerance && [$net getBTerms] eq ""} {
+          set chosen [$net getName]
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        lappend pins $pin
+      } elseif {$chosen ni $nets} {
+        lappend nets $chosen
+      }
+    }
+    if {[llength $nets] == 0 && [llength $pins] == 0} {
       break
     }
     uplevel #0 $before
-    foreach pin $early {
-      ::balance_buffer $pin "${prefix}_$added"
+    set block [ord::get_db_block]
+    foreach name $nets {
+      set loads {}
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      ::balance_buffer $loads "${prefix}_$added"
+      incr added
+      incr branches
+    }
+    foreach pin $pins {
+      ::balance_buffer [list $pin] "${prefix}_$added"
       incr added
     }
     uplevel #0 $after
   }
-  ::balance_report "$label, after $added buffers in $round rounds" $groups
+  ::balance_report "$label, after $added buffers ($branches on shared nets) in $round rounds" $groups
   unset_case_analysis [get_ports scan_en]
   return $added
 }

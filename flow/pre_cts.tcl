@@ -10,8 +10,8 @@ foreach blockage [$block getBlockages] {
 source $::env(MPR_ROOT)/flow/clock_gates.tcl
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
-# above, at 19 ohm/um.
+# The platform estimates clock wires at 51 ohm/um, far above the routed
+# tree's, so the tree is built with M5's 19 ohm/um.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
