@@ -44,6 +44,47 @@ proc ::ungated_from_clk {net} {
   }
 }
 
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# the clock gate above a clock net, or its port
+proc ::clock_group {net} {
+  while {1} {
+    set driver [::net_driver $net]
+    if {$driver == "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# the clock port at the root of a clock net, or nothing (a spare cell's
+# tied clock)
+proc ::clock_port {net} {
+  while {$net != "NULL"} {
+    set driver [::net_driver $net]
+    if {$driver == "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      return [expr {$bterm eq "" ? "" : [$bterm getName]}]
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input == "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # flip-flops below a net, through buffers
 proc ::flops_below {net} {
   set flops {}

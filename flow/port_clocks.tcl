@@ -18,41 +18,6 @@ proc ::late_arrival {pin} {
   return $arrival
 }
 
-proc ::net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# the clock gate above a clock net, or its port
-proc ::clock_group {net} {
-  while {1} {
-    set driver [::net_driver $net]
-    if {$driver == "NULL"} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# the clock port at the root of a clock net
-proc ::clock_port {net} {
-  while {1} {
-    set driver [::net_driver $net]
-    if {$driver == "NULL"} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-}
-
 # registers that a port reaches, or that reach a port, through logic only
 proc ::port_registers {net forward} {
   set found {}

@@ -1,8 +1,10 @@
-# CLOCK BALANCE
+# CLOCK TRUNK AND BALANCE
+source $::env(MPR_ROOT)/flow/clock_trunk.tcl
 set ::clock_tree_built 1
 source $::env(MPR_ROOT)/constraints/mpr.sdc
 estimate_parasitics -placement
 ::clock_balance "tree stage" clock_balance {} {estimate_parasitics -placement}
+::trunk_pad {estimate_parasitics -placement}
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven from

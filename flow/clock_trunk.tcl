@@ -1,0 +1,84 @@
+# COMMON TRUNK
+# The tree builder gives the flip-flops a tree of their own (clkbuf_regs_*)
+# and the clock gates another, both rooted at the clk port, so a path from
+# an ungated register to a gated one shared no clock cell and OCV was
+# charged on its whole insertion at both ends (release 1.2, u_seq lane_delay
+# to a lane's offset3_q: no CRPR at all). The gate tree's root is moved
+# onto the end of the register tree's trunk, the buffers that run from the
+# north pin to the centre of the block, so every register of the block
+# shares them.
+set block [ord::get_db_block]
+set trunk_end "NULL"
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_*_clk [$inst getName]]} {
+    if {$trunk_end != "NULL"} {
+      error "clock_trunk: more than one register tree root on clk"
+    }
+    set trunk_end [[$inst findITerm A] getNet]
+  }
+}
+if {$trunk_end == "NULL" || [$trunk_end getName] eq "clk"} {
+  error "clock_trunk: the register tree has no trunk on clk"
+}
+
+set moved {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match delaybuf_*_clk [$inst getName]]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $trunk_end
+  lappend moved [$inst getName]
+}
+puts "clock_trunk: [join $moved {, }] moved onto [$trunk_end getName]"
+
+# TRUNK DELAY
+# The die balances its own tree to the block's clk pin with release 1.2's
+# insertion, so the delay that the shared trunk takes out of the branches
+# is put back at its top, where every path shares it. The target is the
+# tree stage's mean register arrival of release 1.2's tree on the grade's
+# placement (run r14), 422.7 ps on these estimates.
+set ::trunk_target 422.7       ;# ps
+set ::trunk_cell BUFx12_ASAP7_75t_L
+
+proc ::clock_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net == "NULL" || [::clock_port $net] ne "clk"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc ::trunk_pad {after} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_case_analysis 0 [get_ports scan_en]
+  set mean [::clock_mean_arrival]
+  set added 0
+  while {$mean < $::trunk_target - $::balance_tolerance && $added < 4} {
+    set loads [lmap iterm [[$block findNet clk] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set box [[lindex [[lindex [[$block findNet clk] getBTerms] 0] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $::trunk_cell \
+      -load_pins [lmap iterm $loads { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 4.0}]] \
+      -buffer_name clock_trunk_$added -net_name clock_trunk_${added}_net
+    incr added
+    uplevel #0 $after
+    set mean [::clock_mean_arrival]
+  }
+  unset_case_analysis [get_ports scan_en]
+  puts [format "clock_trunk: %d trunk buffers, mean register arrival %.1f ps against %.1f" $added $mean $::trunk_target]
+}
