@@ -149,6 +149,16 @@ those views are typical only.
      - 0
      - 59,097
      - 8,281
+   * - r14 first look at 909 ps
+     - 9e73e84
+     - global routing
+     - -3.1 (clk, global routes)
+     - -3.1
+     - +5.0 (global routes)
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -168,6 +178,7 @@ Records
    r11-port-buffers
    r12-input-hold-margin
    r13-metal-eco
+   r14-first-909
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
 recorded (``make signoff SIGNOFF_ARGS=--record``), from run r13 (release

@@ -70,6 +70,7 @@ def main():
     arguments.add_argument("--rtl", default="rtl", help="RTL folder whose declarations name their edge")
     arguments.add_argument("--limit", type=float, default=0.0, help="slack below which an endpoint counts as failing (ps)")
     arguments.add_argument("--title", default="Path groups")
+    arguments.add_argument("--rows", type=int, default=0, help="groups to list, worst first (0: all)")
     options = arguments.parse_args()
 
     edges = rtl_edges(options.rtl)
@@ -90,6 +91,8 @@ def main():
             group["worst"] = row
 
     ordered = sorted(groups.items(), key=lambda item: item[1]["worst"]["slack"])
+    if options.rows:
+        ordered = ordered[:options.rows]
     print(options.title)
     print("=" * len(options.title))
     print()
