@@ -37,8 +37,27 @@ define expect_patch_windows
 	test $$status -eq $(2) && grep -qF '$(3)' $(PATCH_WINDOWS_CASES)/output.txt || { echo "expected a line with: $(3)"; false; }
 endef
 
-.PHONY: check-tests
-check-tests:
+.PHONY: check-tests formal
+
+# FORMAL
+# The stream's write select is proved equal to release 1.2's by induction
+# (sby exit 0), and the proof must fail (exit 2) on a copy whose held
+# record is written again while its write is under way.
+FORMAL_WORK = build/formal
+
+define expect_proof
+	rm -rf $(FORMAL_WORK)/$(1) && mkdir -p $(FORMAL_WORK)/$(1)
+	cp tests/formal/stream_select.sby tests/formal/stream_select_props.sv tests/formal/icg_pass.sv rtl/mpr_reset_leaf.sv rtl/mpr_stream.sv $(FORMAL_WORK)/$(1)/
+	$(2)
+	cd $(FORMAL_WORK)/$(1) && timeout 600 sby -f stream_select.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; \
+	echo "stream_select $(1): exit $$status, expected $(3)"; test $$status -eq $(3)
+endef
+
+formal:
+	$(call expect_proof,rtl,,0)
+	$(call expect_proof,held_rewritten,sed -i 's/assign held_waiting = full \&\& !prm_wr_en;/assign held_waiting = full;/' $(FORMAL_WORK)/held_rewritten/mpr_stream.sv && ! cmp -s rtl/mpr_stream.sv $(FORMAL_WORK)/held_rewritten/mpr_stream.sv,2)
+
+check-tests: formal
 	$(call expect_exit,check_fanout.py,fanout_merged_clone.v,1)
 	$(call expect_exit,check_fanout.py,fanout_cloned.v,0)
 	$(call expect_exit,check_fanout.py,netlist_unreadable.v,2)
