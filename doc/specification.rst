@@ -9,8 +9,10 @@ reflected, with its own delay, Doppler and attenuation. The rendering die
 carries four instances for a 32-element array under test.
 
 The block is one flat ASAP7 hard macro (level ``mpr``, top module ``mpr``)
-closed at 1.0 GHz, with nine single-port SRAM macros and about 50,000 placed
-cells. The ports, registers and everything seen at them are specified in
+with nine single-port SRAM macros and about 50,000 placed cells. Releases
+1.0 to 1.2 were closed at 1.0 GHz. The current sources are the 1.1 GHz
+speed grade (release 1.3), the same block cycle for cycle at its ports,
+on the same outline and pins. The ports, registers and everything seen at them are specified in
 the interface specification (``doc/interface.rst``). This document gives the
 function, the arithmetic and the implementation plan.
 
@@ -23,7 +25,7 @@ Main figures
    * - Item
      - Value
    * - Core clock ``clk``
-     - 1.000 ns, setup at SS 0.63 V 100 C, hold at SS and FF, 5% OCV
+     - 0.909 ns (1.1 GHz; 1.000 ns up to release 1.2), setup at SS 0.63 V 100 C, hold at SS, TT and FF, 5% OCV
    * - APB clock ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - Frame
@@ -35,7 +37,7 @@ Main figures
    * - Latency
      - 14 clocks from the slot 95 address edge to ``smp_valid``
    * - Modes
-     - ``func`` (``clk`` 1 ns, ``pclk`` 10 ns) and ``shift`` (both 10 ns, ``scan_en`` high)
+     - ``func`` (``clk`` 0.909 ns, ``pclk`` 10 ns) and ``shift`` (both 10 ns, ``scan_en`` high)
    * - Memories
      - 2 x fakeram_256x64 (code table), 3 x fakeram_256x128 (ray parameters), 4 x fakeram7_128x64 (ray state)
    * - Register fanout
@@ -426,13 +428,13 @@ Power, clock and threshold voltage
 ----------------------------------
 
 - M1 and M2 rails, M5 and M6 straps, sparse M7 straps for via landings, and an M8 and M9 mesh that carries the block's supply pins. Macro grids join the macros' M4 supply pins from M5 and M6.
-- Static IR drop stays under 3% on each rail, at the workload's power with 3 mW per fakeram_256x128, 2 mW per fakeram_256x64 and 1.5 mW per fakeram7_128x64 (estimates).
-- One clock tree for ``clk`` from its north pin, routed with M5 wire RC. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps.
-- Every clock gate is copied once for each compact group of its registers (at most 50 um in width plus height, halved down to 6 registers), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, each group (the registers below one gate, or on one ungated leaf) gets delay buffers ahead of its gate or leaf buffer until its mean arrival is within 12 ps of the latest group's.
+- Static IR drop stays under 3% on each rail, at the workload's power with 3.3 mW per fakeram_256x128, 2.2 mW per fakeram_256x64 and 1.65 mW per fakeram7_128x64 at 1.1 GHz (estimates; 3, 2 and 1.5 mW at 1.0 GHz).
+- One clock tree for ``clk`` from its north pin, built with M5 wire RC. The tree builder gives the flip-flops and the clock gates trees of their own from the port. The gates' root is moved onto the end of the flip-flops' trunk, the buffers from the north pin to the centre of the block, so every pair of registers shares that trunk and CRPR takes back its OCV. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps.
+- Every clock gate is copied once for each compact group of its registers (at most 50 um in width plus height, halved down to 6 registers), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, and again on the global routes, the groups (the registers below one gate, or on one ungated leaf) are balanced to the latest one's mean arrival within 12 ps. Each round pads the highest net of the tree whose groups are all early by more than 12 ps with one BUFx12 ahead of all its loads, so an early region is padded once where its paths share the delay, and a group alone gets a BUFx2 ahead of its gate or leaf buffer. Release 1.2 padded every early group on its own, with 1,716 buffers. The delay that the shared trunk takes out of the branches goes back at its top (BUFx12 beside the pin) until the tree stage's mean register arrival is within 12 ps of release 1.2's tree on the same placement (422.7 ps on the stage's estimates), because the die balances its own tree to that insertion.
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
 - The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes: the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows), and a data-path cell of a hold miss goes to RVT where its setup slack allows. Only what the swaps leave goes to buffers and the router.
-- Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 40 ps, in the tree and global-route stages. An input path's hold counts from the registers' mean clock arrival to its own register's arrival, and in run r11 that difference moved by 38 ps between the global routes and the extracted layout. Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
+- Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 27 ps (22 ps more), in the tree and global-route stages, with no hold cell put on an input path with less than 30 ps of setup slack. An input path's hold counts from the registers' mean clock arrival to its own register's arrival. The global routes overestimated net capacitance by 43% against extraction of release 1.2's layout (and counted each pin's M2 stub on top of its route), so the clock arrived 47.5 ps later there than at sign-off and hold cells were sized for delays the layout does not have. The global-route stage therefore uses per-layer RC fitted to that extraction, after which sign-off read input hold at most 26.7 ps worse than the global routes (49.5 ps before). Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
 
 RTL freeze
 ----------
