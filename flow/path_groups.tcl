@@ -7,6 +7,7 @@ read_db $::env(PATH_GROUPS_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
+# The global routes are estimated with the layer RC of their own stage.
 if {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PATH_GROUPS_SPEF)] 1]
   read_spef $::env(PATH_GROUPS_SPEF)
@@ -14,6 +15,7 @@ if {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""} {
 } elseif {[string match 3_* [file tail $::env(PATH_GROUPS_STAGE)]] || [string match 4_* [file tail $::env(PATH_GROUPS_STAGE)]]} {
   estimate_parasitics -placement
 } else {
+  source $::env(MPR_ROOT)/flow/pre_global_route.tcl
   estimate_parasitics -global_routing
 }
 
