@@ -1,11 +1,15 @@
 # Badenite-MPR
 
 Badenite-MPR is the multipath ray renderer of a GNSS antenna-array signal
-simulator. It renders GPS L1 C/A at complex baseband, 10 MS/s, for eight
-antenna element lanes: every 100-clock frame it advances 96 rays (one
-satellite path each, direct or reflected, with its own delay, Doppler and
+simulator. It renders GPS L1 C/A at complex baseband for eight antenna
+element lanes: every 100-clock frame it advances 96 rays (one satellite
+path each, direct or reflected, with its own delay, Doppler and
 attenuation) and emits one 256-bit word of I and Q samples. It is a flat
-ASAP7 hard macro at 1.0 GHz with nine SRAM macros, 141.696 x 196.560 um.
+ASAP7 hard macro with nine SRAM macros, 141.696 x 196.560 um. Releases 1.0
+to 1.2 run at 1.0 GHz (10 MS/s). The sources on main are the 1.1 GHz speed
+grade (11 MS/s at a 100-clock frame), release 1.3, which is to be a
+drop-in for release 1.2: the same function cycle for cycle at the ports,
+the same outline, pins and clock insertion. It is not released yet.
 
 ![Block layout by unit](doc/images/mpr_layout.png)
 
@@ -122,30 +126,34 @@ RELEASE=1.1` was not run again.
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with
 slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus
-Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3.
+Verilog, SymbiYosys with Yices, KLayout's Python module (`$PYTHON_EXE`),
+Python 3.
+
+Releases 1.1 and 1.2 are built from commit abb72c4 with its own README.
+Main builds the 1.1 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the patched copy's bench, model tests, own-check tests, the flow through placement, the fanout, floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), model tests, own-check tests and proofs, the flow through placement, the fanout, floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make model-test` | the reference model's unit tests |
 | `make model-cases` | regenerates `tests/cases/workload_*.hex` |
+| `make formal` | the proof that the stream's write select equals release 1.2's, and its failing case |
 | `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | later flow stages |
-| `make signoff` | release 1.2: rebuilds release 1.1's database as needed, holds it to `runs/release_1_1.fingerprint`, applies the metal-only patch, then the full `signoff run` with `signoff/mpr_1_2.toml`, every own script on the patched layout and the patch report |
-| `make signoff RELEASE=1.1` | release 1.1 alone: the flow to its ECO stage, `signoff run` with `signoff/mpr.toml` and every own script (3 to 4 hours from an empty build on 8 threads) |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode of the release (`RELEASE=1.1` for release 1.1's), read back by `scripts/check_views.py` |
-| `make release` | `make views`, `signoff run --release` on the signed-off layout, and for release 1.2 the DRC draws that cover the patch (`make drc-draws`) |
-| `make eco-bench`, `make eco-function` | the patched copy's bench, and its bench, mutants and coverage, through `signoff` |
-| `make patch`, `make patch-report` | the metal-only patch on release 1.1's database, and its report: changed cones, nets, layers, windows and the slack through it |
-| `make layout-image` | the layout picture above, from the release's final database |
+| `make path-groups PATH_GROUPS_STAGE=5_1_grt` | the endpoints near failing at a stage, grouped by pipeline edge, port and crossing |
+| `make signoff` | the flow to its ECO stage, the full `signoff run` with `signoff/mpr_1g1.toml` and every own script (about 4 hours from an empty build on 8 threads) |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode, read back by `scripts/check_views.py` |
+| `make release` | `make views` and `signoff run --release` on the signed-off layout |
+| `make patch ECO_CHANGE=... ECO_FINGERPRINT=...`, `make patch-report` | a metal-only change on the build's routed database with every other wire held, and its report (specification, "Metal-only changes after release 1.2") |
+| `make layout-image` | the layout picture, from the final database |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review |
-| `eco/` | release 1.2: the patch of the sources, the spare-cell connection and routing scripts, the patch reports |
+| `eco/` | metal-only change tooling: spare-cell queries and connection, held-wire routing, patch reports |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the SRAM behavioural models |
 | `model/` | Python reference model, C/A code generator, unit tests, case generator |
@@ -155,3 +163,4 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3.
 | `signoff/` | sign-off configuration, limits and open items |
 | `runs/` | run table and records |
 | `tests/cases/` | test inputs written by the project |
+| `tests/formal/` | proofs of RTL changes made for timing |
