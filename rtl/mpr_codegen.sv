@@ -120,10 +120,10 @@ module mpr_codegen (
 
   // RESET
   // Copy 0 serves the counter, the PRN copies and the outputs, copy 1 + c the shift register copy c.
-  logic [3:0] reset_n;
+  logic [4:0] reset_n;
 
   mpr_reset_leaf #(
-    .COPIES (4)
+    .COPIES (5)
   ) u_reset_leaf (
     .clk      (clk),
     .branch_n (reset_branch),
@@ -131,10 +131,10 @@ module mpr_codegen (
   );
 
   // WORD COUNTER AND SHIFT REGISTERS
-  // Each shift register has three equal copies, one per 25 history entries below.
+  // Each shift register has four equal copies, one per 19 history entries below.
   logic [9:0]                 count_q;    // word index 16 p + w, 512 when the table is complete
-  (* keep *) logic [2:0][9:0] g1_q;
-  (* keep *) logic [2:0][9:0] g2_q;
+  (* keep *) logic [3:0][9:0] g1_q;
+  (* keep *) logic [3:0][9:0] g2_q;
   logic                       done;
   logic                       last_word;
   logic                       reload;     // next PRN, or all ones once the table is complete
@@ -153,7 +153,7 @@ module mpr_codegen (
     end
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_register
+  for (genvar copy = 0; copy < 4; copy++) begin : g_register
     always_ff @(posedge clk) begin
       if (!reset_n[1+copy]) begin
         g1_q[copy] <= '1;
@@ -170,8 +170,8 @@ module mpr_codegen (
   logic [HISTORY-1:0] g2_history;
 
   for (genvar n = 0; n < HISTORY; n++) begin : g_history
-    assign g1_history[n] = ^(g1_q[n/25] & G1_HISTORY[10*n+:10]);
-    assign g2_history[n] = ^(g2_q[n/25] & G2_HISTORY[10*n+:10]);
+    assign g1_history[n] = ^(g1_q[n/19] & G1_HISTORY[10*n+:10]);
+    assign g2_history[n] = ^(g2_q[n/19] & G2_HISTORY[10*n+:10]);
   end
 
   for (genvar stage = 0; stage < 10; stage++) begin : g_next

@@ -20,11 +20,11 @@ module mpr_lane (
 
   // RESET
   // Copy 0 serves the ungated flags, copy 1 the gated slot-0 flags and the
-  // clock gate, copies 2 and 3 the I and Q accumulators.
-  logic [3:0] reset_n;
+  // clock gate, copies 2 to 5 the I and Q accumulators, two for each.
+  logic [5:0] reset_n;
 
   mpr_reset_leaf #(
-    .COPIES (4)
+    .COPIES (6)
   ) u_reset_leaf (
     .clk      (clk),
     .branch_n (reset_branch),
@@ -99,12 +99,12 @@ module mpr_lane (
   // EDGE 5: CHIP OFFSET AND CARRIER PHASE
   // position is X[34:11]; X[10:0] equals S[10:0] and sends no carry up.
   // The table index k = theta[31:22] is kept as m and 255 - m for the two lookups,
-  // with two copies of m[5:0] for each quarter of a table and two of m[7:6].
+  // with three copies of m[5:0] for each quarter of a table and two of m[7:6].
   logic [23:0]                position;
   logic [18:0]                theta;        // theta[31:13]
   logic [1:0]                 chip_offset5_q;
-  (* keep *) logic [7:0][5:0] rising_offset5_q;
-  (* keep *) logic [7:0][5:0] falling_offset5_q;
+  (* keep *) logic [11:0][5:0] rising_offset5_q;
+  (* keep *) logic [11:0][5:0] falling_offset5_q;
   (* keep *) logic [1:0][1:0] rising_quarter5_q;
   (* keep *) logic [1:0][1:0] falling_quarter5_q;
   logic [1:0]                 quadrant5_q;
@@ -116,8 +116,8 @@ module mpr_lane (
 
   always_ff @(posedge lane_clk) begin
     chip_offset5_q     <= position[22:21] + 2'd1;
-    rising_offset5_q   <= {8{theta[14:9]}};
-    falling_offset5_q  <= {8{~theta[14:9]}};
+    rising_offset5_q   <= {12{theta[14:9]}};
+    falling_offset5_q  <= {12{~theta[14:9]}};
     rising_quarter5_q  <= {2{theta[16:15]}};
     falling_quarter5_q <= {2{~theta[16:15]}};
     quadrant5_q        <= theta[18:17];
@@ -257,7 +257,7 @@ module mpr_lane (
 
     for (genvar k = 0; k < 29; k++) begin : g_sum
       always_ff @(posedge lane_clk) begin
-        if (!reset_n[2+half]) begin
+        if (!reset_n[2+2*half+k/15]) begin
           sum10_q[k] <= 1'b0;
         end else begin
           sum10_q[k] <= first9_q[3*half+k/10] ? product[k] : total[k];
