@@ -473,6 +473,19 @@ as ECOs on the frozen database, with the RTL change as a patch under
      - After b39d148 the fanout script found the product's sign register
        driving 35 to 38 loads and the lanes' reset branch 32, which its
        scan input takes to 33, over the specification's 32.
+   * - 1508310
+     - The stream builds each write-block select from the arriving beat
+       beside the held record, instead of a mux behind ``record_taken``.
+     - At 909 ps the path from ``prm_valid`` to ``write_block`` passed
+       seven gates and missed by 2.5 ps at placement (run r14). A proof by
+       induction (``make formal``) shows the new select equal to the old.
+   * - 95604b3
+     - Each lane's accumulator halves take two reset copies each, the C/A
+       shift registers four copies, and each quarter of the wave table
+       three index copies (high, middle and low value bits).
+     - Synthesis for 909 ps gave a lane reset copy and ``g2_q[9]`` 34
+       loads, and a wave-table index copy 33. The low value bits, not the
+       high ones, load the index most. The largest is now 27.
 
 Release 1.2: a metal-only change
 --------------------------------
