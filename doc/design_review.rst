@@ -154,3 +154,39 @@ version 2) was reviewed as a plan before the patch was written.
      - medium
      - The new term is ``prm_epoch && pending``, the least logic that gives the behaviour, and the exclusion is stated in the interface specification and asserted by the bench.
      - bench ``refused_epoch`` (including its exclusion assertion); mutants and coverage on the patched copy in run r13
+
+1.1 GHz grade change review
+---------------------------
+
+The plan of the 1.1 GHz grade (release 1.3) was reviewed before the flow
+changed. The ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A new clock tree with fewer balance buffers brings the port registers' mean ``clk`` arrival forward (say from 386.4 to 340 ps at SS). The block's own sign-off and the pin fingerprint still pass, but the die's tree was balanced to release 1.2's figure, so every register of the four instances clocks early and the input budget and the east outputs' hold margin shrink by the difference.
+     - high
+     - The port registers' mean arrival stays within 10 ps of release 1.2's (386.4 ps at SS, 227.5 ps at FF). The flow puts the delay that the shared trunk takes out of the branches back at the trunk's top, to the tree stage's mean arrival of release 1.2's tree on the same placement.
+     - the views' clock reports of the release run against release 1.2's figures; runs r15 and r16 compare the global routes' mean arrival with release 1.2's on the same measure
+   * - S2
+     - A carry-save accumulator would double the loads of the clear flag (29 sum and 28 carry bits on one copy) past the 32-load rule.
+     - medium
+     - Clear flags are cloned for every load that an accumulator form has. The grade kept the single-cycle accumulator, because no path group called for a change there (runs r14 to r16), so the clear flags are as in release 1.2.
+     - ``scripts/check_fanout.py`` on the synthesized netlist in CI and on the final netlist at sign-off
+   * - S3
+     - A bench locked from release 1.2 could give the power check the logic's activity at 1.0 GHz and understate the drop at 1.1 GHz.
+     - checked, no fault
+     - The bench takes its period from ``+period_ns``, and the power check runs the workload at the constraints' period.
+     - the power report of the release run, which states the workload's period
+   * - S4
+     - A register behind a clock gate would miss a synchronous reset if a gate's enable moved for timing lost its reset term.
+     - checked, no fault
+     - No gate enable moved in the grade. Every gate's enable still holds its domain's reset leaf.
+     - bench ``reset_core`` and ``reset_apb`` on the grade's RTL (CI) and on the final netlist at sign-off
