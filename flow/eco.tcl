@@ -243,23 +243,23 @@ for {set round 0} {$round < 20} {incr round} {
       if {![$iterm isOutputSignal]} {
         continue
       }
-      set master [[$dbinst getMaster] getName]
-      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match ICG* $master]} {
+      set cell_master [[$dbinst getMaster] getName]
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match ICG* $cell_master]} {
         break
       }
       set slack [get_property $pin slack_max]
-      if {$slack > $best_slack && ![$dbinst isDoNotTouch] && ([::vt_twin $dbinst R] ne "" || [string match *_ASAP7_75t_SL $master])} {
+      if {$slack > $best_slack && ![$dbinst isDoNotTouch] && ([::vt_twin $dbinst R] ne "" || [string match *_ASAP7_75t_SL $cell_master])} {
         set best $dbinst
         set best_slack $slack
       }
-      if {[string match SDFH* $master]} {
+      if {[string match SDFH* $cell_master]} {
         break
       }
     }
     if {$best ne ""} {
-      set master [[$best getMaster] getName]
-      if {[string match *_ASAP7_75t_SL $master]} {
-        ::vt_replace $best [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+      set cell_master [[$best getMaster] getName]
+      if {[string match *_ASAP7_75t_SL $cell_master]} {
+        ::vt_replace $best [string map {_ASAP7_75t_SL _ASAP7_75t_L} $cell_master]
         incr swapped
       } elseif {[::vt_swap $best R]} {
         incr swapped
