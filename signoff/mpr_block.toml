@@ -127,7 +127,9 @@ reason = "zero in every register: the ID value has these bits low and the other 
 # POWER
 # IR drop is judged over the rendering frames of the workload run: rays
 # render from the first swap at frame 103 to the end at frame 280, while the
-# frames before it only load records and would understate the power.
+# frames before it only load records and would understate the power. The
+# window is that of release 1.2's 1.0 ns run (10,400 to 28,000 ns) scaled
+# to the 909 ps period, at which the run lasts 25,619 ns.
 # The block is fed as a bump array of 43.2 um pitch per rail would feed it,
 # with pads 16 um across: a bump sits on every second strap each way, where
 # an M9 supply pin crosses an M8 strap of its net, and touches its M9 pin at
@@ -136,8 +138,8 @@ reason = "zero in every register: the ID value has these bits low and the other 
 [power]
 workload = "test=workload"
 mode = "func"
-from_ns = 10400
-to_ns = 28000
+from_ns = 9454
+to_ns = 25452
 sources.VDD = [
   ["M9", 32.36, 25.16], ["M9", 32.36, 32.36], ["M9", 32.36, 39.56],
   ["M9", 75.56, 25.16], ["M9", 75.56, 32.36], ["M9", 75.56, 39.56],
