@@ -69,7 +69,8 @@ directions.
 Clocks
 ------
 
-``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. Both
+``clk`` is 1.0 GHz in releases 1.0 to 1.2 (1.1 GHz in the grade below)
+and ``pclk`` 100 MHz, asynchronous to each other. Both
 enter at the north edge, and each has its own tree inside the block from
 its pin. The die balances its own trees to the insertion delays below.
 
@@ -369,6 +370,21 @@ specification, "Release 1.2: a metal-only change"). For the die:
 - ``ERRORS`` [23:16] also counts strobes refused while a swap is pending (see the interface specification, Refused strobes). A geometry engine that holds ``prm_epoch`` high for more than one cycle, or strobes again less than two frames after an accepted strobe, now sees epoch errors where release 1.1 showed none. An epoch that is too short for its records is still not counted: the shortest epoch, R + 2 frames with R active rays, stays the engine's to keep.
 - Pins, outline, supply pins, obstructions and the power grid are release 1.1's. The LEF, both SDC files and the scan chain report of run r13 are byte for byte run r12's. The GDS, netlist, SPEF and Liberty views are new. In the Liberty models 67 input pins changed at SS and 66 at FF. The largest changes are in the setup requirement of ``apb_pwrite`` (55 ps more at SS, against its 4.5 ns budget), ``prm_epoch`` (39 ps) and ``prm_last`` (23 ps), whose paths now run through the patch to the epoch counter. Every other arc moved by less than 13 ps. The read-back of run r13 passes, with its 1,848 port checks within 1.7 ps, as in run r12.
 - A re-spin of release 1.1 needs new masks for M1 to M5 and V1 to V4 only. The patch's new wires use M2 to M4 (89 um), and M1 and M5 change where old wires of the 16 nets were taken out. The front-end layers, V0, V5 to V9, M6 to M9 and the pad layer are unchanged, as sign-off's ``frozen`` check confirms.
+
+The 1.1 GHz grade (release 1.3)
+-------------------------------
+
+The grade is to be a drop-in for release 1.2: the same function cycle for
+cycle at the ports (latency 14 included), the same outline, pins and
+supply pins, and the same clock insertion, so the die keeps its floorplan
+and its trees. It is not released yet, and the tables above are still
+release 1.2's. For the die:
+
+- ``clk`` runs at 909 ps. The port budgets stay as in the table above, in ps, so the time inside the block shrinks by 91 ps on every register-to-register path, and a 100-clock frame gives 11 MS/s.
+- The crossings between ``clk`` and ``pclk`` are bounded to 909 ps.
+- The block's ``clk`` tree now shares one trunk from the north pin between the flip-flops and the clock gates, and its balance buffers pad regions instead of single leaves. The port registers' mean arrival must stay within 10 ps of the figures above (386.4 ps at SS, 227.5 ps at FF), and ``pclk``'s likewise. Run r16 met that for ``clk`` on sign-off's mean of all registers but not for ``pclk`` (15.6 ps early at SS), and no views were written for it, so the die must not balance to the grade yet.
+- The outline and the pins are checked against release 1.1's fingerprint at sign-off (``own-dropin``).
+- Power grows with the clock. The grade's IR analysis takes the SRAM powers scaled by 1.1 (3.3, 2.2 and 1.65 mW), and the power window of the workload run is scaled to the 909 ps period.
 
 Hand-off views
 --------------

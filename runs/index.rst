@@ -159,6 +159,36 @@ those views are typical only.
      -
      -
      -
+   * - r15 balance by region
+     - b6a5fde
+     - detailed routing; ECO stage stopped
+     - +8.2 (final report)
+     - 0
+     - -2.9 (final report, FF)
+     - 0
+     - 0
+     -
+     -
+   * - r16 common clock trunk
+     - d42981d
+     - detailed routing, partial sign-off; ECO stage stopped
+     - +6.2 (sign-off, before ECO)
+     - 0
+     - -3.9 (sign-off, FF, before ECO)
+     - 0
+     - 0
+     -
+     -
+   * - r17 fanout fixes
+     - fc5c991
+     - global routing
+     - +19.7 (global routes)
+     - 0
+     - +5.0 (global routes)
+     - 0
+     -
+     -
+     -
 
 Records
 -------
@@ -179,6 +209,9 @@ Records
    r12-input-hold-margin
    r13-metal-eco
    r14-first-909
+   r15-balance-by-region
+   r16-common-trunk
+   r17-fanout-rtl
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
 recorded (``make signoff SIGNOFF_ARGS=--record``), from run r13 (release

@@ -33,8 +33,33 @@ Tags do not travel with the repository, so the releases are listed here.
 | 1.0 | 859c3f6 | r10 | First release: SIGNOFF PASS and every own script; the views read-back missed 17 of 1,848 port checks by up to 7.7 ps, so it was released, not signed off in full |
 | 1.1 | d36a141 | r12 | Same RTL, outline, pins, clocks and limits on a new placement: a buffer at every switching port's pin, 38 spare-cell groups for metal-only fixes, 35 ps of extra hold margin on the input paths before routing. Signed off in full from an empty build folder, views read back |
 | 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full with its own configuration from an empty build folder, in which release 1.1's stages were built at 4b02dcb; views read back, the patch's DRC windows checked |
+| 1.3 | - | - | The 1.1 GHz grade: in progress, not released (see below) |
 
-## Targets and results
+## The 1.1 GHz grade (release 1.3)
+
+Main holds the grade's sources: release 1.2's function folded into `rtl/`,
+`tb/`, `model/` and `design.json`, `clk` at 909 ps, and the sign-off
+configuration `signoff/mpr_1g1.toml` on the locked 1.1 GHz limits. No
+release has been made from them. The runs so far (records in `runs/`):
+
+- r14 (9e73e84): release 1.2's flow at 909 ps to global routing, with path groups by pipeline edge at each stage, and release 1.2's layout timed at 909 ps (-66.5 ps). The losses were hold cells on setup paths, no common clock path between the flip-flops' and the clock gates' trees, and OCV on the input paths' whole insertion.
+- r15 (b6a5fde): clock balance by region (139 + 146 balance buffers against 835 + 753), global-route RC fitted to extraction, 22 ps in place of 35 ps of input hold margin, no input hold cell on a path with less than 30 ps of setup slack. Routed: +8.2 ps setup, -2.9 ps hold at FF on the flow's extraction.
+- r16 (d42981d): r15 with a common clock trunk from the north pin. Routed, and judged by sign-off before its ECO stage (partial run): setup +6.2 ps at SS, hold -3.9 ps at FF on one scan path, slew over 320 ps on one `scan_en` net, `clk` mean arrival -3.7 ps at SS and +7.7 ps at FF against release 1.2, `pclk` -15.6 ps at SS.
+- r17 (fc5c991): the RTL fanout fixes (largest register fanout 27, was 34 at the 909 ps synthesis), to global routing: +19.7 ps setup, +5.0 ps hold, and a tree that the global routes put 24.5 ps early at SS.
+
+| Target | Specification | r16, before its ECO stage (sign-off, partial) | r13, release 1.2 at 1.0 ns |
+|---|---|---|---|
+| Setup at SS, `func` | 909 ps | +6.2 ps | +24.5 ps (at 1.0 ns) |
+| Hold at SS, TT, FF | met | +7.4, +4.3, -3.9 ps | +5.2, +5.0, +3.0 ps |
+| Port registers' `clk` mean arrival | within 10 ps of release 1.2's | not read from views; sign-off's mean of all registers -3.7 ps (SS), +7.7 ps (FF) | 386.4 / 227.5 ps (views) |
+| `pclk` arrival | within 10 ps of release 1.2's | sign-off's mean -15.6 ps (SS), -9.3 ps (FF) | 124.9 ps (views, SS) |
+| Clock skew, port skew, clock slew at TT | 50, 50, 60 ps | 38.2, 18.0, 34.9 ps | 24.0, 11.0, 49.9 ps |
+| Balance buffers | fewer than 1,716 | 343 (164 tree stage, 179 global routes) | 1,716 |
+| Hold cells | fewer than 2,254 | 1,942 (HB cells and `hold*` buffers in the final report) | 2,254 |
+| Register fanout | at most 32 | 34 at d42981d; 27 at fc5c991 (r17) | 32 |
+| Power at TT on the workload, IR | reported; 3% per rail | 92.3 mW with the workload at 0.91 ns (macros 48.9, clock 12.8, sequential 17.4, combinational 13.3, leakage 1.2 mW); VDD 2.23%, VSS 2.76% with the SRAM powers scaled by 1.1 (estimates) | 85.9 mW (macros 44.5, clock 13.3, sequential 15.9, combinational 12.2, leakage 1.2 mW); 2.06% / 2.55% (1.0 ns, estimates) |
+
+## Release 1.2 targets and results
 
 Release 1.2 is commit abb72c4, built by run r13. The build folder began
 empty in a clean checkout of commit 4b02dcb, whose sources and flow are
@@ -90,37 +115,27 @@ epoch counter through the patch. The integration notes give the details.
 
 ## Status
 
-Closed: specification, reference model, full-size RTL (changed after the
-freeze for the four-state netlist run and the fanout limit, as the
-specification's "RTL freeze" lists), testbench (12 runs on release 1.2's
-patched copy, 11 on release 1.1, with the first words after each reset
-checked and `smp_data` held at zero through a core reset), constraints for
-the `func` and `shift` modes, the flow to GDS with port buffers and spare
-cells fixed at the floorplan, scan stitching, clock gates split by
-location, group balancing of the clock tree, chain order by clock leaf,
-routing, an ECO stage that repairs hold by threshold-voltage swaps on the
-extracted layout, the hand-off views with their read-back, the `clk` edge
-sweep, the integration notes, and release 1.2: a metal-only change made
-with spare cells on release 1.1's rebuilt and fingerprinted layout, routed
-with every other wire held, and signed off with its own configuration.
-`signoff/pending` is empty.
+Closed for the grade: release 1.2's function folded into the sources with
+the locked testbench passing (16 of 16 runs at 909 ps), mutants and
+coverage on main in CI, the 909 ps constraints and crossing bounds, path
+groups by pipeline edge (`make path-groups`), the stream's write select
+rebuilt for the input paths with a proof by induction in CI (`make
+formal`), clock balance by region, the common clock trunk, global-route
+RC fitted to extraction with the smaller input hold margin, the RTL
+fanout fixes, the drop-in check of outline and pins against release 1.1's
+fingerprint (`own-dropin`, its moved-pin case in CI), and the metal-fix
+tooling on the current build (`make patch`, replayed on release 1.1's
+database to give release 1.2's patch byte for byte).
 
-Open: nothing in the sign-off. 92 of the die's 300 windows, among them
-the four over the parameter SRAM `u_prm2`, came up in none of 17
-sign-off DRC draws, so a later metal fix with new wires there may not be
-coverable by more draws. The patch
-stage's SDC is written without constraints, so the stock final report of
-the patch variant times nothing (nothing reads it). Run r13's record lists
-what else went unchecked.
+Open for the grade, as `signoff/pending` lists:
 
-Release 1.1 is still built by make: `make eco` builds its database from
-the same sources and flow (run r13 rebuilt it and matched its
-fingerprint), and `make signoff RELEASE=1.1` and `make views RELEASE=1.1`
-sign it off and write its views. On run r13's build, at abb72c4, `make
-signoff RELEASE=1.1` (6 threads, with its own output folders) gave
-SIGNOFF PASS with `signoff/mpr.toml` (30 checks passed, the record within
-2% of release 1.2's figures) and every own script passed. `make views
-RELEASE=1.1` was not run again.
+- A routed run of the current RTL (fc5c991 or later): r16's layout has the old RTL, whose register fanout is 34.
+- The port registers' `clk` insertion within 10 ps of release 1.2's at SS and FF, and `pclk`'s. The tree-stage trunk padding did not hold it (r17: 24.5 ps early at SS on the global routes). The plan is a trim of the trunk's cells by threshold voltage in the ECO stage on the extracted layout, for `clk` and `pclk`.
+- Hold at FF (-3.9 ps) and slew on a `scan_en` net in r16 before its ECO stage. The ECO stage's swaps fixed hold but left setup at -6.6 ps, and its buffer repair goes to the incremental router, which works through the whole die.
+- The release run: `make signoff` from an empty build folder at the release commit, every own script, `make views` with its read-back, `--release` and DRC on five seeds.
+
+Releases 1.1 and 1.2 are built from commit abb72c4, whose README gives
+their commands. The release 1.2 figures above are run r13's.
 
 ## Use
 
