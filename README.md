@@ -47,6 +47,12 @@ release has been made from them. The runs so far (records in `runs/`):
 - r16 (d42981d): r15 with a common clock trunk from the north pin. Routed, and judged by sign-off before its ECO stage (partial run): setup +6.2 ps at SS, hold -3.9 ps at FF on one scan path, slew over 320 ps on one `scan_en` net, `clk` mean arrival -3.7 ps at SS and +7.7 ps at FF against release 1.2, `pclk` -15.6 ps at SS.
 - r17 (fc5c991): the RTL fanout fixes (largest register fanout 27, was 34 at the 909 ps synthesis), to global routing: +19.7 ps setup, +5.0 ps hold, and a tree that the global routes put 24.5 ps early at SS.
 
+![Run r16 by unit](doc/images/mpr_layout_r16.png)
+
+Run r16 (commit d42981d), routed, before its ECO stage, drawn by
+`flow/layout_image.py`. The macros, pins and spare-cell groups stand where
+release 1.2 has them; the cells were placed anew at 909 ps.
+
 | Target | Specification | r16, before its ECO stage (sign-off, partial) | r13, release 1.2 at 1.0 ns |
 |---|---|---|---|
 | Setup at SS, `func` | 909 ps | +6.2 ps | +24.5 ps (at 1.0 ns) |
