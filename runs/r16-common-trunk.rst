@@ -240,3 +240,43 @@ r16 was built from commit d42981d, whose RTL fails the 32-load rule at
 909 ps (34 loads on a lane reset copy and on ``g2_q[9]``). Commit 95604b3
 fixes that in the RTL, so r16's layout cannot be released as it is.
 
+Trial: the trunk's cells by threshold voltage
+---------------------------------------------
+
+To see whether the insertion can be set on the extracted layout without
+touching a wire, the trunk's cells of r16's routed layout were swapped
+from LVT to RVT one after another, in sessions with one corner loaded, on
+the flow's extraction (mean arrival of the ``clk`` registers, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swapped to RVT (cumulative)
+     - SS
+     - FF
+   * - none
+     - 438.8
+     - 261.7
+   * - ``delaybuf_21_clk``
+     - 447.7
+     - 264.5
+   * - ``delaybuf_22_clk``
+     - 456.2
+     - 267.3
+   * - ``clkbuf_regs_0_clk``
+     - 457.8
+     - 267.8
+   * - ``clkbuf_0_clk_regs``
+     - 459.6
+     - 268.3
+   * - ``clkbuf_0_clk`` (the gate tree's root)
+     - 465.3
+     - 270.2
+
+The trunk gives up to 26.5 ps at SS for 8.5 ps at FF, about three to one,
+and the two delay buffers alone give 17.4 and 5.6 ps. That would bring
+r17's predicted clk arrival (24.5 ps early at SS, 2 ps at FF) to about 7
+ps early and 4 ps late, both within the die's 10 ps. ``pclk`` has its own
+trunk, which no swap above touches. Nothing of this trial is in the flow
+yet.
+
