@@ -161,9 +161,14 @@ lassign [::eco_violations "extracted layout"] setup hold electrical
 # Groups below the middle of the spread by more than the tolerance take one
 # RVT swap a round, groups above it one SLVT swap, nearest the entry pin
 # first, until every group is within the tolerance or has no cell left.
+# The swaps run only when the groups spread further than swap_spread_limit.
+# Each swap moves the skew of every path through its group, and on run
+# r16's layout 285 swaps took a spread of 34.2 ps, already inside the
+# 50 ps skew budget, to 16.6 ps and setup from +6.2 to -6.6 ps.
 source $::env(MPR_ROOT)/flow/clock_balance.tcl
+source $::env(MPR_ROOT)/flow/trunk_trim.tcl
 set swap_tolerance 4.0             ;# ps, about half an SLVT step
-set swap_rounds 12
+set swap_spread_limit 40.0         ;# ps
 set_case_analysis 0 [get_ports scan_en]
 set clock_groups [::clock_groups]
 set slow_cells {}
@@ -174,8 +179,12 @@ foreach group $clock_groups {
   lappend fast_cells $fast
 }
 ::balance_report "eco, extracted, before the swaps" $clock_groups
+set group_means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
+set spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
+set swap_rounds [expr {$spread > $swap_spread_limit ? 12 : 0}]
 set clock_swaps 0
-for {set round 0} {$round < $swap_rounds} {incr round} {
+set round 0
+for {} {$round < $swap_rounds} {incr round} {
   set means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
   set middle [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
   set swapped 0
@@ -206,6 +215,19 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
   }
 }
 ::balance_report "eco, after $clock_swaps clock cell swaps in $round rounds" $clock_groups
+
+# PORT REGISTER INSERTION BY SWAPS
+# Targets: release 1.2's signed-off layout, measured by flow/trunk_trim.tcl
+# in this stage's session on its extraction (views at SS and FF: 386.4
+# and 227.5 ps for clk, 124.9 and 74.8 ps for pclk, midway between early
+# and late without the port's driving cell).
+set trunk_targets {
+  clk  437.1 218.6
+  pclk 152.9 76.7
+}
+foreach {clock late early} $trunk_targets {
+  ::trunk_trim $clock $late $early
+}
 unset_case_analysis [get_ports scan_en]
 # the port budgets again, from the new mean arrival
 source $::env(MPR_ROOT)/constraints/mpr.sdc
@@ -271,7 +293,60 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
-puts "eco: $clock_swaps clock cells and $hold_swaps data-path cells swapped, [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]] hold paths still below zero"
+# SLEW BY SWAPS
+# The driver of each net with a pin over its slew limit goes one flavour
+# faster (LVT to SLVT, RVT to LVT), which keeps its wires. In run r16 the
+# violations were 16 to 27 pins of one scan-enable net, 2% to 5% over.
+proc ::slew_violators {} {
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} {
+    return {}
+  }
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "eco: $count slew violations, but no violating pin read from the report"
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach name [::slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: slew violation on $name, which the timer does not find"
+    }
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set driver [::net_driver [$iterm getNet]]
+    if {$driver != "NULL"} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    set cell_master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_R $cell_master] && ![$inst isDoNotTouch]} {
+      ::vt_replace $inst [string map {_ASAP7_75t_R _ASAP7_75t_L} $cell_master]
+      incr swapped
+    } elseif {[::vt_swap $inst SL]} {
+      incr swapped
+    }
+  }
+  incr slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
+puts "eco: $clock_swaps clock cells, $slew_swaps slew drivers and $hold_swaps data-path cells swapped, [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]] hold paths still below zero"
 set swap_report [open $::env(REPORTS_DIR)/eco_vt_swaps.rpt w]
 foreach swap $::vt_swaps {
   puts $swap_report [join $swap "  "]
@@ -280,8 +355,9 @@ close $swap_report
 lassign [::eco_violations "after the swaps"] setup hold electrical
 
 # CLOCK GROUPS STILL EARLY
-# A group still early by more than twice the buffer tolerance after its
-# cells are spent gets a chain of buffers ahead of its gate or buffer, its
+# When the groups still spread further than swap_spread_limit, a group
+# early by more than twice the buffer tolerance gets a chain of buffers
+# ahead of its gate or buffer, its
 # length taken from the shortfall and the extracted delays of a BUFx2:
 # about 15 ps for the first ahead of a gate or BUFx12, about 20 ps for
 # each further one (run r06's extracted chains; trials on run r08's tree).
@@ -294,9 +370,10 @@ set group_means [lmap group $clock_groups { ::group_arrival [lindex $group 1] }]
 set latest [tcl::mathfunc::max {*}$group_means]
 set balance {}
 set balance_buffers 0
+set spread [expr {$latest - [tcl::mathfunc::min {*}$group_means]}]
 foreach group $clock_groups mean $group_means {
   set shortfall [expr {$latest - $mean}]
-  if {$shortfall <= 2 * $::balance_tolerance} {
+  if {$spread <= $swap_spread_limit || $shortfall <= 2 * $::balance_tolerance} {
     continue
   }
   set count 0

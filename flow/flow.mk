@@ -26,7 +26,7 @@ FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/clock_g
 FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_GRT_INPUTS)
 FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/layer_rc.tcl flow/final_timing.tcl
-FLOW_ECO_INPUTS = $(FLOW_FINAL_INPUTS) flow/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_FINAL_INPUTS) flow/eco.tcl flow/trunk_trim.tcl
 FLOW_VIEWS_INPUTS = $(FLOW_ECO_INPUTS) flow/views.tcl constraints/mpr_func_case.sdc constraints/mpr_shift.sdc scripts/check_views.py
 
 .PHONY: synth floorplan place place-netlist place-check place-image flow-stamps cts grt route final eco views layout-image

@@ -23,6 +23,20 @@ if {$added > 0} {
   write_guides $::env(RESULTS_DIR)/route.guide
 }
 
+# SLEW WITH A MARGIN
+# Run r16's extraction put 16 to 27 pins of one scan-enable net of 59 loads
+# 2% to 8% over the 320 ps slew limit that the global routes had met (the
+# pins' access wires are not in the estimate), so the block is repaired
+# once more here against 80% of each limit.
+set ::clock_tree_built 1
+source $::env(MPR_ROOT)/constraints/mpr.sdc
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_margin.rpt
+estimate_parasitics -global_routing
+
 # INPUT HOLD ON THE GLOBAL ROUTES
 # Hold on the input paths is repaired again with its own margin (see
 # flow/port_hold.tcl), and the new buffers are legalised and routed.

@@ -88,3 +88,15 @@ own-dropin: $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).def
 release: $(SIGNOFF_DATABASE) $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --release --out build/signoff/release
+
+# DRC DRAWS
+# The DRC check reads a draw of windows that its seed picks. A release
+# checks the sign-off draw and the draws of DRC_SEEDS as well, each in a
+# folder of its own, and every seed runs even after one fails.
+DRC_SEEDS ?= 1 2 3 4
+
+.PHONY: drc-seeds
+drc-seeds: $(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds
+	status=0; for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --only drc --seed $$seed --out build/signoff/drc_seed$$seed || status=1; \
+	done; exit $$status
