@@ -433,7 +433,8 @@ Power, clock and threshold voltage
 - Every clock gate is copied once for each compact group of its registers (at most 50 um in width plus height, halved down to 6 registers), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, and again on the global routes, the groups (the registers below one gate, or on one ungated leaf) are balanced to the latest one's mean arrival within 12 ps. Each round pads the highest net of the tree whose groups are all early by more than 12 ps with one BUFx12 ahead of all its loads, so an early region is padded once where its paths share the delay, and a group alone gets a BUFx2 ahead of its gate or leaf buffer. Release 1.2 padded every early group on its own, with 1,716 buffers. The delay that the shared trunk takes out of the branches goes back at its top (BUFx12 beside the pin) until the tree stage's mean register arrival is within 12 ps of release 1.2's tree on the same placement (422.7 ps on the stage's estimates), because the die balances its own tree to that insertion.
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
-- The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes: the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows), and a data-path cell of a hold miss goes to RVT where its setup slack allows. Only what the swaps leave goes to buffers and the router.
+- The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes. Where the clock groups spread by more than 40 ps, the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows). Inside 40 ps the groups are left alone, because each swap moves the skew of every path through its group (on run r16's layout, 285 such swaps took setup from +6.2 to -6.6 ps). A data-path cell of a hold miss goes to RVT where its setup slack allows, and the driver of a net over its slew limit goes one flavour faster. Only what the swaps leave goes to buffers and the router.
+- The port registers' insertion is trimmed in the same stage to release 1.2's, which the die's tree is balanced to. The levels of each clock's tree above its first clock gate, flip-flop or SRAM are swapped a whole level at a time, from the port down, to RVT to delay the registers or to SLVT to advance them, and a level is kept only if it brings the worse of the two corners closer to its target. The targets are the mean late arrival at SS and the mean early arrival at FF of the port registers of release 1.2's signed-off layout on the same measure (``clk`` 437.1 and 218.6 ps, ``pclk`` 152.9 and 76.7 ps, with the port's driving cell). An RVT level moves SS about three times as far as FF, so a tree whose SS and FF errors differ in sign cannot be brought to zero at both, and the trim stops at the best balance of the two.
 - Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 27 ps (22 ps more), in the tree and global-route stages, with no hold cell put on an input path with less than 30 ps of setup slack. An input path's hold counts from the registers' mean clock arrival to its own register's arrival. The global routes overestimated net capacitance by 43% against extraction of release 1.2's layout (and counted each pin's M2 stub on top of its route), so the clock arrived 47.5 ps later there than at sign-off and hold cells were sized for delays the layout does not have. The global-route stage therefore uses per-layer RC fitted to that extraction, after which sign-off read input hold at most 26.7 ps worse than the global routes (49.5 ps before). Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
 
 RTL freeze

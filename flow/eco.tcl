@@ -420,9 +420,6 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(MPR_ROOT)/flow/pre_global_route.tcl
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set cell [[ord::get_db] findMaster $::balance_cell]
 set added 0
@@ -472,13 +469,17 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
-# A net needs new wires when its pins or their cells changed. Run r06's
-# ECO stage routed only those and stopped with DRT-1231 (a pin without an
-# access point) on a net that the repair had not touched. Routing again the
-# nets of every cell within 2 um of a change did not prevent it (run r09:
-# 583 changed cells took 30,695 nets, and the router stopped with DRT-1231
-# 53 minutes in), so only the changed nets are routed here, and a pin that
-# the router reports without access is handled below.
+# A net needs new wires when its pins or their cells changed. The stock
+# incremental router reworked the whole die for them (run r16: 26 changed
+# nets, 941 violations and 43 minutes in its first iteration) and in runs
+# r06 and r09 stopped with DRT-1231 on untouched scan-enable pins, so the
+# changed nets are routed by eco/route_patch.py with every other wire
+# held, as in the metal-only changes. Fill goes in first, around the new
+# and resized cells.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -487,7 +488,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -498,86 +499,13 @@ foreach net [$block getNets] {
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
+    lappend changed $name
   }
 }
-puts "eco: $changed_cells new or resized cells, $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTING AND FILL
-# Should the router stop on a pin without access (DRT-1231), the nets of
-# every cell that it names lose their wires and routing runs again, as
-# the sign-off command's notes on ECOs advise, up to route_retries times.
-# The router's messages are captured while it runs (utl::teeString), and
-# this stage's log is read as well. Only when no pin is named, or
-# the retries are spent, is every signal wire removed and the block routed
-# again on its global routes.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-set route_log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log]
-set route_retries 3
-
-# pins that DRT-1231 names in the captured text or in the log after offset
-proc ::pins_without_access {captured log offset} {
-  set text $captured
-  if {[file exists $log]} {
-    set stream [open $log]
-    seek $stream $offset
-    append text "\n" [read $stream]
-    close $stream
-  }
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-for {set attempt 0} {1} {incr attempt} {
-  set offset [expr {[file exists $route_log] ? [file size $route_log] : 0}]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_arguments} message]
-  set captured [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [::pins_without_access $captured $route_log $offset]
-  set cells {}
-  foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst != "NULL"} {
-      lappend cells $inst
-    }
-  }
-  if {$attempt < $route_retries && [llength $cells] > 0} {
-    set nets 0
-    foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr nets
-        }
-      }
-    }
-    puts "eco: detailed routing stopped ($message) on [llength $pins] pins, $nets nets of their cells are routed again"
-    continue
-  }
-  puts "eco: detailed routing stopped ($message), every signal wire is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_arguments
-  break
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: $changed_cells new or resized cells, [llength $changed] nets to route again"
+set stream [open $::env(RESULTS_DIR)/patch_nets.txt w]
+puts $stream [join $changed "\n"]
+close $stream
+write_db $::env(RESULTS_DIR)/6_patch_connected.odb
+write_def $::env(RESULTS_DIR)/6_patch_connected.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# TIMING AFTER THE ECO
-estimate_parasitics -global_routing
-source $::env(MPR_ROOT)/flow/report_timing.tcl

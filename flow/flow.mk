@@ -26,7 +26,7 @@ FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/clock_g
 FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_GRT_INPUTS)
 FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/layer_rc.tcl flow/final_timing.tcl
-FLOW_ECO_INPUTS = $(FLOW_FINAL_INPUTS) flow/eco.tcl flow/trunk_trim.tcl
+FLOW_ECO_INPUTS = $(FLOW_FINAL_INPUTS) flow/eco.tcl flow/trunk_trim.tcl eco/route_patch.py
 FLOW_VIEWS_INPUTS = $(FLOW_ECO_INPUTS) flow/views.tcl constraints/mpr_func_case.sdc constraints/mpr_shift.sdc scripts/check_views.py
 
 .PHONY: synth floorplan place place-netlist place-check place-image flow-stamps cts grt route final eco views layout-image
@@ -118,10 +118,16 @@ FLOW_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT'
 #
 # Its database goes to a variant of its own, where the stock
 # final report and GDS stages take it up. A block without violations is
-# passed on unchanged.
+# passed on unchanged, and the nets that a repair changed are routed by
+# eco/route_patch.py with every other wire held.
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_WORK)/eco.sha $(FLOW_RESULTS)/6_final.gds
+	rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/patch_nets.txt
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if [ -f $(FLOW_ECO_RESULTS)/patch_nets.txt ]; then \
+	  $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco \
+	    RUN_SCRIPT=$(CURDIR)/eco/route_patch.py RUN_LOG_NAME_STEM=5_5_eco_route run; \
+	fi
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
 	$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=eco do-6_report do-gds
 
