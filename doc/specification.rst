@@ -434,7 +434,7 @@ Power, clock and threshold voltage
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.
 - The ECO stage repairs the routed block first by swapping cells in place between LVT, RVT and SLVT, which share footprint and pins, so that no wire changes. Where the clock groups spread by more than 40 ps, the clock cells that only one group uses go to RVT where the group is early and to SLVT where it is late (leaf buffers only to SLVT, so that no leaf's clock slew grows). Inside 40 ps the groups are left alone, because each swap moves the skew of every path through its group (on run r16's layout, 285 such swaps took setup from +6.2 to -6.6 ps). A data-path cell of a hold miss goes to RVT where its setup slack allows, and the driver of a net over its slew limit goes one flavour faster. Only what the swaps leave goes to buffers and the router.
-- The port registers' insertion is trimmed in the same stage to release 1.2's, which the die's tree is balanced to. The levels of each clock's tree above its first clock gate, flip-flop or SRAM are swapped a whole level at a time, from the port down, to RVT to delay the registers or to SLVT to advance them, and a level is kept only if it brings the worse of the two corners closer to its target. The targets are the mean late arrival at SS and the mean early arrival at FF of the port registers of release 1.2's signed-off layout on the same measure (``clk`` 437.1 and 218.6 ps, ``pclk`` 152.9 and 76.7 ps, with the port's driving cell). An RVT level moves SS about three times as far as FF, so a tree whose SS and FF errors differ in sign cannot be brought to zero at both, and the trim stops at the best balance of the two.
+- The port registers' insertion is trimmed in the same stage to release 1.2's, which the die's tree is balanced to. The levels of each clock's tree above its first clock gate, flip-flop or SRAM are swapped a whole level at a time, from the port down, to RVT to delay the registers or to SLVT to advance them, and a level is kept only if it brings the worse of the two corners closer to its target. The targets are release 1.2's figures in its views' clock reports (``clk`` 386.4 and 227.5 ps, ``pclk`` 124.9 and 74.8 ps at SS and FF), on their measure: at each corner, each port register's latency from the clock pin, midway between its early and late arrival, averaged. The stage's session loads both corners, so it reads each corner's arrivals from the timer's paths by corner, and it takes off the port's driving cell, which the views replace by its slew alone. On r18's layout the stage's figure and the views agreed within 0.2 ps for ``clk``. For ``pclk``, whose pin net is long, the stage also takes off that net's wire delay and reads 4.1 ps under the views. Run r18 trimmed to a different measure, the mean late arrival at SS and the mean early arrival at FF with the driving cell (release 1.2: 437.1 and 218.6 ps). That measure counts the derates and the driving cell's delay, which fell with the common trunk's light pin net, and the views of r18 read its ``clk`` port registers 14.2 ps (SS) and 13.0 ps (FF) later than release 1.2's, outside the 10 ps that the die allows. An RVT level moves SS about three times as far as FF, so a tree whose SS and FF errors differ in sign cannot be brought to zero at both, and the trim stops at the best balance of the two.
 - Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 27 ps (22 ps more), in the tree and global-route stages, with no hold cell put on an input path with less than 30 ps of setup slack. An input path's hold counts from the registers' mean clock arrival to its own register's arrival. The global routes overestimated net capacitance by 43% against extraction of release 1.2's layout (and counted each pin's M2 stub on top of its route), so the clock arrived 47.5 ps later there than at sign-off and hold cells were sized for delays the layout does not have. The global-route stage therefore uses per-layer RC fitted to that extraction, after which sign-off read input hold at most 26.7 ps worse than the global routes (49.5 ps before). Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
 
 RTL freeze

@@ -217,16 +217,14 @@ for {} {$round < $swap_rounds} {incr round} {
 ::balance_report "eco, after $clock_swaps clock cell swaps in $round rounds" $clock_groups
 
 # PORT REGISTER INSERTION BY SWAPS
-# Targets: release 1.2's signed-off layout, measured by flow/trunk_trim.tcl
-# in this stage's session on its extraction (views at SS and FF: 386.4
-# and 227.5 ps for clk, 124.9 and 74.8 ps for pclk, midway between early
-# and late without the port's driving cell).
+# Targets: release 1.2's port registers in its views' clock reports, at SS
+# and FF (integration notes, Clocks), on the same measure.
 set trunk_targets {
-  clk  437.1 218.6
-  pclk 152.9 76.7
+  clk  386.4 227.5
+  pclk 124.9 74.8
 }
-foreach {clock late early} $trunk_targets {
-  ::trunk_trim $clock $late $early
+foreach {clock slow fast} $trunk_targets {
+  ::trunk_trim $clock $slow $fast
 }
 unset_case_analysis [get_ports scan_en]
 # the port budgets again, from the new mean arrival

@@ -3,11 +3,17 @@
 # left them, so the routed block's insertion is trimmed back to those
 # figures by threshold-voltage swaps on the levels of the tree above every
 # branch. A whole level is swapped at once and no wire changes, so the
-# skew between the branches stays as routed. The figures are the mean late
-# arrival at SS and the mean early arrival at FF of the flip-flops that a
-# functional port reaches or that reach one, in a session with both corners
-# and their extracted parasitics loaded. The file only defines; the ECO
-# stage (flow/eco.tcl) calls ::trunk_trim.
+# skew between the branches stays as routed. The figures are those of the
+# views' clock reports (flow/views.tcl): at each corner, the mean over the
+# flip-flops that a functional port reaches or that reach one of the clock
+# pin's latency from the port, midway between its early and late arrival.
+# The stage's session loads both corners and gives the port its assumed
+# driving cell, so each corner's arrivals are read from the timer's paths
+# by corner, and the driving cell's delay (the arrival at the port net's
+# loads) is taken off. That also takes off the pin net's wire, which the
+# views keep: 0.2 ps for clk and 4.1 ps for pclk on run r18's layout. The
+# file only defines; the ECO stage (flow/eco.tcl)
+# calls ::trunk_trim.
 
 # flip-flop clock pins of a clock whose cell a functional port reaches or
 # that reach a functional output
@@ -43,16 +49,55 @@ proc ::port_register_pins {clock} {
   return $pins
 }
 
-# mean late and early arrival over the pins, in the constraints' unit (ps)
-proc ::mean_arrivals {pins} {
-  set late 0.0
-  set early 0.0
+# midway between the early and the late arrival of a pin's rising edge at
+# each corner, as a dict from corner name to ps (the constraints' unit)
+proc ::corner_midways {pin} {
+  # the property brings the timer's arrivals up to date after a swap
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals {}
+  foreach min_max {min max} {
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set corner [lindex [$path tag] 1]
+      set value [expr {[$path arrival] * 1e12}]
+      if {![dict exists $arrivals $corner $min_max]
+          || ($min_max eq "max" && $value > [dict get $arrivals $corner $min_max])
+          || ($min_max eq "min" && $value < [dict get $arrivals $corner $min_max])} {
+        dict set arrivals $corner $min_max $value
+      }
+    }
+    $paths finish
+  }
+  set midways {}
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $arrivals $corner min] || ![dict exists $arrivals $corner max]} {
+      error "trunk_trim: no arrival at [get_full_name $pin] at corner $corner"
+    }
+    dict set midways $corner [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2.0}]
+  }
+  return $midways
+}
+
+# mean latency of the pins from the clock's port at the slow and the fast
+# corner (ps): each pin's midway less the port's driving cell, which is the
+# midway at the port net's first load
+proc ::mean_arrivals {clock pins} {
+  set loads [lmap pin [get_pins -of_objects [get_nets $clock]] { if {[get_property $pin direction] ne "input"} continue; set pin }]
+  if {[llength $loads] == 0} {
+    error "trunk_trim: the $clock port drives no load"
+  }
+  set source [::corner_midways [lindex $loads 0]]
+  set slow 0.0
+  set fast 0.0
   foreach pin $pins {
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set midways [::corner_midways $pin]
+    set slow [expr {$slow + [dict get $midways slow] - [dict get $source slow]}]
+    set fast [expr {$fast + [dict get $midways fast] - [dict get $source fast]}]
   }
   set count [llength $pins]
-  return [list [expr {$late / $count}] [expr {$early / $count}]]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
 }
 
 # Buffers of the clock's tree by depth from the port, down to the first
@@ -91,19 +136,19 @@ proc ::trunk_levels {clock} {
 # Levels are swapped from the port down, LVT to RVT to delay the tree or
 # LVT to SLVT to speed it, as the corner further from its target asks,
 # each kept only if it brings the worse of the two errors closer to zero.
-proc ::trunk_trim {clock late_target early_target} {
+proc ::trunk_trim {clock slow_target fast_target} {
   set pins [::port_register_pins $clock]
   if {[llength $pins] == 0} {
     error "trunk_trim: no port registers on $clock"
   }
-  lassign [::mean_arrivals $pins] late early
-  set error [expr {max(abs($late - $late_target), abs($early - $early_target))}]
-  puts [format "trunk_trim: %s, %d port registers, late %.1f ps (target %.1f), early %.1f ps (target %.1f)" \
-    $clock [llength $pins] $late $late_target $early $early_target]
-  if {abs($late - $late_target) >= abs($early - $early_target)} {
-    set flavour [expr {$late < $late_target ? "R" : "SL"}]
+  lassign [::mean_arrivals $clock $pins] slow fast
+  set error [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
+  puts [format "trunk_trim: %s, %d port registers, slow %.1f ps (target %.1f), fast %.1f ps (target %.1f)" \
+    $clock [llength $pins] $slow $slow_target $fast $fast_target]
+  if {abs($slow - $slow_target) >= abs($fast - $fast_target)} {
+    set flavour [expr {$slow < $slow_target ? "R" : "SL"}]
   } else {
-    set flavour [expr {$early < $early_target ? "R" : "SL"}]
+    set flavour [expr {$fast < $fast_target ? "R" : "SL"}]
   }
   set swapped 0
   foreach level [::trunk_levels $clock] {
@@ -118,8 +163,8 @@ proc ::trunk_trim {clock late_target early_target} {
     if {[llength $done] == 0} {
       continue
     }
-    lassign [::mean_arrivals $pins] new_late new_early
-    set new_error [expr {max(abs($new_late - $late_target), abs($new_early - $early_target))}]
+    lassign [::mean_arrivals $clock $pins] new_slow new_fast
+    set new_error [expr {max(abs($new_slow - $slow_target), abs($new_fast - $fast_target))}]
     if {$new_error >= $error} {
       foreach item $done {
         lassign $item inst master
@@ -128,10 +173,10 @@ proc ::trunk_trim {clock late_target early_target} {
       break
     }
     incr swapped [llength $done]
-    set late $new_late
-    set early $new_early
+    set slow $new_slow
+    set fast $new_fast
     set error $new_error
   }
-  puts [format "trunk_trim: %s, %d trunk cells to %sVT, late %.1f ps, early %.1f ps" $clock $swapped $flavour $late $early]
-  return [list $late $early]
+  puts [format "trunk_trim: %s, %d trunk cells to %sVT, slow %.1f ps, fast %.1f ps" $clock $swapped $flavour $slow $fast]
+  return [list $slow $fast]
 }
