@@ -159,7 +159,8 @@ version 2) was reviewed as a plan before the patch was written.
 ---------------------------
 
 The plan of the 1.1 GHz grade (release 1.3) was reviewed before the flow
-changed. The ids are this review's own.
+changed (S1 to S4). S5 was found when the release runs' views were read.
+The ids are this review's own.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +174,25 @@ changed. The ids are this review's own.
    * - S1
      - A new clock tree with fewer balance buffers brings the port registers' mean ``clk`` arrival forward (say from 386.4 to 340 ps at SS). The block's own sign-off and the pin fingerprint still pass, but the die's tree was balanced to release 1.2's figure, so every register of the four instances clocks early and the input budget and the east outputs' hold margin shrink by the difference.
      - high
-     - The port registers' mean arrival stays within 10 ps of release 1.2's (386.4 ps at SS, 227.5 ps at FF). The flow puts the delay that the shared trunk takes out of the branches back at the trunk's top, to the tree stage's mean arrival of release 1.2's tree on the same placement.
-     - the views' clock reports of the release run against release 1.2's figures; runs r15 and r16 compare the global routes' mean arrival with release 1.2's on the same measure
+     - The port registers' mean arrival stays within 10 ps of release 1.2's (386.4 ps at SS, 227.5 ps at FF). The flow puts the delay that the shared trunk takes out of the branches back at the trunk's top, to the tree stage's mean arrival of release 1.2's tree on the same placement, and the ECO stage trims the trunk by threshold voltage to release 1.2's figures on the views' own measure.
+     - the views' clock reports of release run r19: ``clk`` -6.8 ps at SS and +7.4 ps at FF, ``pclk`` -4.9 and -5.9 ps against release 1.2's. Run r18, whose trim used another measure, read ``clk`` +14.2 and +13.0 ps and was not released (its record). Runs r15 and r16 compare the global routes' mean arrival with release 1.2's
    * - S2
      - A carry-save accumulator would double the loads of the clear flag (29 sum and 28 carry bits on one copy) past the 32-load rule.
      - medium
      - Clear flags are cloned for every load that an accumulator form has. The grade kept the single-cycle accumulator, because no path group called for a change there (runs r14 to r16), so the clear flags are as in release 1.2.
-     - ``scripts/check_fanout.py`` on the synthesized netlist in CI and on the final netlist at sign-off
+     - ``scripts/check_fanout.py`` on the synthesized netlist in CI and on the final netlist at sign-off (run r19: 28 loads at most)
    * - S3
      - A bench locked from release 1.2 could give the power check the logic's activity at 1.0 GHz and understate the drop at 1.1 GHz.
      - checked, no fault
      - The bench takes its period from ``+period_ns``, and the power check runs the workload at the constraints' period.
-     - the power report of the release run, which states the workload's period
+     - the power report of release run r19: the workload runs ``clk`` at 0.91 ns and ``func`` signs it off at 0.909 ns, 93.77 mW at TT
    * - S4
      - A register behind a clock gate would miss a synchronous reset if a gate's enable moved for timing lost its reset term.
      - checked, no fault
      - No gate enable moved in the grade. Every gate's enable still holds its domain's reset leaf.
-     - bench ``reset_core`` and ``reset_apb`` on the grade's RTL (CI) and on the final netlist at sign-off
+     - bench ``reset_core`` and ``reset_apb`` on the grade's RTL (CI), and on the synthesized and the final netlist in release run r19's gate-level runs
+   * - S5
+     - The common trunk leaves the ``clk`` pin one BUFx12 to drive (1.52 fF in the model), where release 1.2's pin net reached two trees' roots across the block. The views count from the pin, so they meet release 1.2's insertion while the die's own last buffer before the pin gets faster: with the assumed BUFx2 the port registers' mean late arrival at SS is 27.1 ps earlier than release 1.2's.
+     - medium
+     - Not changed in the layout: the statement of the drop-in is the views' insertion, which is met. The integration notes give the pin's capacitance and both measures, so that the die times its ``clk`` paths to the block with the new models before it keeps its tree.
+     - ``make insertion-report`` on release run r19's layout, given in the integration notes' release 1.3 section; no die-level run

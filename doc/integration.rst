@@ -374,17 +374,122 @@ specification, "Release 1.2: a metal-only change"). For the die:
 The 1.1 GHz grade (release 1.3)
 -------------------------------
 
-The grade is to be a drop-in for release 1.2: the same function cycle for
-cycle at the ports (latency 14 included), the same outline, pins and
-supply pins, and the same clock insertion, so the die keeps its floorplan
-and its trees. It is not released yet, and the tables above are still
-release 1.2's. For the die:
+Release 1.3 (commit af20a1e, run r19) is a drop-in for release 1.2: the
+same function cycle for cycle at the ports (latency 14 included), the
+same outline, pins, supply pins and power grid, and the port registers'
+clock insertion within 10 ps of release 1.2's in the views' clock
+reports, so the die keeps its floorplan and its trees. The sections above
+give release 1.2's figures where they differ; what changes for the die is
+this:
 
-- ``clk`` runs at 909 ps. The port budgets stay as in the table above, in ps, so the time inside the block shrinks by 91 ps on every register-to-register path, and a 100-clock frame gives 11 MS/s.
-- The crossings between ``clk`` and ``pclk`` are bounded to 909 ps.
-- The block's ``clk`` tree now shares one trunk from the north pin between the flip-flops and the clock gates, and its balance buffers pad regions instead of single leaves. The port registers' mean arrival must stay within 10 ps of the figures above (386.4 ps at SS, 227.5 ps at FF), and ``pclk``'s likewise. Run r16 met that for ``clk`` on sign-off's mean of all registers but not for ``pclk`` (15.6 ps early at SS), and no views were written for it, so the die must not balance to the grade yet.
-- The outline and the pins are checked against release 1.1's fingerprint at sign-off (``own-dropin``).
-- Power grows with the clock. The grade's IR analysis takes the SRAM powers scaled by 1.1 (3.3, 2.2 and 1.65 mW), and the power window of the workload run is scaled to the 909 ps period.
+- ``clk`` runs at 909 ps. The port budgets stay as in the table above, in ps, so the time inside the block shrinks by 91 ps on every register-to-register path, and a 100-clock frame gives 11 MS/s. The crossings between ``clk`` and ``pclk`` are bounded to 909 ps.
+- The cells were placed, clocked and routed anew: the GDS, netlist, SPEF and both Liberty models are new. The outline and the pins equal release 1.1's (``own-dropin`` checks the DEF's ``DIEAREA`` and ``PINS`` against release 1.1's fingerprint, which release 1.2 kept), and the read-back finds every pin on its stated edge and layer. The LEF was not compared byte for byte with release 1.2's, whose file is not kept; its obstructions are whole-die rectangles on every layer that the block occupies, as ``write_abstract_lef -bloat_occupied_layers`` writes them for both. The two SDC files hold the same budgets with ``clk`` at 909 ps and the crossings bounded to 909 ps; each budget counts from the clock pin of the register whose arrival lies nearest its tree's mean, which the new tree may give to another register.
+- The block's ``clk`` tree shares one trunk from the north pin between the flip-flops and the clock gates, and balance buffers pad regions of it: 303 were inserted (114 at the tree stage, 189 on the global routes) and 297 remain in the final netlist, where release 1.2 had 1,716. The ECO stage trims the trunk by threshold voltage, with no wire changed, until the port registers' mean latency on the views' measure is as close to release 1.2's as whole levels allow.
+- Power grows with the clock: 93.77 mW at TT on the workload run at 909 ps, against 85.89 mW at 1.0 GHz (estimates: the SRAM views are typical only). The IR analysis takes the SRAM powers scaled by 1.1 (3.3, 2.2 and 1.65 mW), and the power window of the workload run is scaled to the 909 ps period.
+
+Clock insertion of release 1.3, from ``mpr_clocks_slow.rpt`` and
+``mpr_clocks_fast.rpt`` of run r19 (measured as above: from the pin,
+midway between early and late, with the assumed driver's slew at the
+pin), against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Min, mean, max (ps)
+     - Release 1.2's mean (ps)
+     - Difference (ps)
+   * - ``clk`` SS
+     - 685 port registers (8,889 in all)
+     - 370.4, 379.6, 386.6
+     - 386.4
+     - -6.8
+   * - ``clk`` FF
+     - 685 port registers
+     - 227.0, 234.9, 242.0
+     - 227.5
+     - +7.4
+   * - ``pclk`` SS
+     - 50 port registers (122 in all)
+     - 111.1, 120.0, 137.1
+     - 124.9
+     - -4.9
+   * - ``pclk`` FF
+     - 50 port registers
+     - 63.1, 68.9, 78.4
+     - 74.8
+     - -5.9
+
+The ``clk`` pin's own load changed with the trunk. In release 1.2 the pin
+net ran to the roots of two trees and the assumed BUFx2 gave it 90 ps of
+slew at SS; in release 1.3 it holds one BUFx12 beside the pin, and the
+model's pin capacitance is 1.52 fF (14 ps of slew from the same driver).
+The figures above count from the pin, so they leave out the die's own
+last buffer, whose delay falls with the lighter load. Counted from the
+input of the assumed BUFx2 with the derates, as sign-off times the block,
+the port registers' mean late arrival at SS is 410.0 ps (``make insertion-report``) against release
+1.2's 437.1 ps (-27.1 ps) and their mean early arrival at FF 221.5 ps
+against 218.6 ps (+2.9 ps). A die whose last clock buffer before an
+instance is as weak as a BUFx2 gains that much insertion at SS and must
+time its ``clk`` paths to the block again; a stronger buffer, whose delay
+the pin's load moves less, leaves the die near the table above. The die's
+timing with the new Liberty models shows which.
+
+The block's timing with the die's own edge at the ``clk`` pin, by
+``scripts/clock_slew_sweep.py`` on run r19's sign-off layout and
+parasitics, in place of the release 1.1 table under `Clock edge at the
+pin`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` slew at the pin (ps)
+     - Hold at SS (ps)
+     - Setup at SS (ps)
+     - Skew at SS (ps)
+     - Hold at FF (ps)
+     - Setup at FF (ps)
+     - Skew at FF (ps)
+   * - 0
+     - +19.2
+     - +16.2
+     - 32.6
+     - +3.0
+     - +191.2
+     - 24.7
+   * - 20
+     - +19.2
+     - +16.2
+     - 32.6
+     - +3.0
+     - +190.8
+     - 24.7
+   * - 40
+     - +19.2
+     - +16.2
+     - 32.6
+     - +3.0
+     - +190.6
+     - 24.7
+   * - 60
+     - +19.2
+     - +16.2
+     - 32.6
+     - +3.0
+     - +190.4
+     - 24.7
+   * - assumed BUFx2 (14 ps at SS, 8 ps at FF)
+     - +19.2
+     - +16.2
+     - 32.6
+     - +3.0
+     - +190.4
+     - 24.7
+
+Hold at FF stays at +3.0 ps at every point. The slew moves the registers'
+earliest clock from 358.9 to 371.4 ps at SS and from 219.9 to 228.2 ps at
+FF, not the skew.
 
 Hand-off views
 --------------

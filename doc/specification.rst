@@ -326,6 +326,64 @@ synthesis otherwise merges equal registers, and one load of every register
 is kept for its scan connection. The broadcast fields, the slot-0 flags, the
 reset tree and the written-flag clear are cloned so.
 
+Stage balance at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade keeps the stages above and the latency of 14: no logic
+moved between edges and no stage was added. Once the clock tree shared a
+common trunk and balanced by region (runs r15 and r16), no pipeline edge
+failed at placement or on the global routes, so the plan's moves of logic
+from the heavy edges (phase advance and ``1540 x D``, the multiply, the
+accumulate) to the light ones were not needed. The grade's RTL changes
+for timing are the stream's write select and the fanout copies (see RTL
+freeze). On the release layout (run r19, ``make path-groups`` on the
+flow's extraction, ``func``, every endpoint within 150 ps of failing),
+the worst setup slack of each edge is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Logic
+     - Worst (ps)
+     - Endpoints within 150 ps
+   * - lane 8 to 9
+     - gain multiply, first to second stage
+     - +16.2
+     - 97
+   * - sequencer 2 to lane 3
+     - ``1540 x D`` shift-add into the lane's offset
+     - +31.2
+     - 17
+   * - lane 10 to 11
+     - accumulate to shift and round
+     - +55.9
+     - 59
+   * - sequencer 5 to 6
+     - window bits
+     - +98.7
+     - 12
+   * - lane 4 to 5
+     - broadcast to lane chip offset and carrier phase
+     - +126.4
+     - 8
+   * - lane 10 to 10
+     - the single-cycle accumulate loop
+     - +136.1
+     - 4
+   * - lane 7 to 8
+     - lookup to the multiply's first stage
+     - +141.8
+     - 2
+   * - lane 5 to 6, 6 to 7, 11 to 14; sequencer 3 to 4
+     - lookup, shift and round, saturate, select, port registers; phase advance and write-back
+     - over +150
+     - 0
+
+The inputs stand between: ``prm_data`` to the stream's beat registers
++27.8 ps (301 endpoints), ``prm_valid`` to the beat clock gates +37.9 ps.
+The run's record has every group with an example path.
+
 Configuration and crossings
 ---------------------------
 

@@ -177,7 +177,7 @@ place-check: place
 # PATH GROUPS
 # The endpoints within PATH_GROUPS_SLACK of failing at a stage, grouped by
 # pipeline edge, port and crossing. PATH_GROUPS_SPEF times a routed stage
-# on extracted parasitics.
+# on the flow's own extraction (a SPEF that divides names with '/').
 PATH_GROUPS_STAGE ?= 3_place
 PATH_GROUPS_SLACK ?= 60
 PATH_GROUPS_SPEF ?=
@@ -195,6 +195,15 @@ path-groups: $(FLOW_RESULTS)/$(PATH_GROUPS_STAGE).odb
 place-image: place
 	$(FLOW_OPENROAD) -python -exit flow/place_image.py dump $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.json
 	$(or $(PYTHON_EXE),python3) flow/place_image.py draw $(FLOW_WORK)/place.json $(FLOW_WORK)/place.png
+
+# The port registers' insertion on the views' measure and with the port's
+# driving cell (flow/insertion_report.tcl), on the final layout.
+INSERTION_STAGE ?= $(FLOW_ECO_RESULTS)/6_final
+
+.PHONY: insertion-report
+insertion-report: $(FLOW_ECO_RESULTS)/6_final.gds
+	set -o pipefail; $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) RUN_SCRIPT=$(CURDIR)/flow/insertion_report.tcl RUN_LOG_NAME_STEM=insertion_report \
+	  INSERTION_STAGE=$(abspath $(INSERTION_STAGE)) run | grep '^insertion_report:'
 
 layout-image: $(FLOW_VIEW_RESULTS)/6_final.gds
 	$(FLOW_OPENROAD) -python -exit flow/layout_image.py dump $(FLOW_VIEW_RESULTS)/6_final.odb $(FLOW_WORK)/layout.json

@@ -9,9 +9,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # PARASITICS
 # The global routes are estimated with the layer RC of their own stage.
 if {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PATH_GROUPS_SPEF)] 1]
+  # A SPEF with another divider leaves the clock nets whose flat names
+  # hold a '/' unread (268 of them with sign-off's SPEF of run r19), so
+  # only the flow's own extraction is taken.
+  set divider [lindex [exec grep -m1 DIVIDER $::env(PATH_GROUPS_SPEF)] 1]
+  if {$divider ne "/"} {
+    error "path_groups: $::env(PATH_GROUPS_SPEF) divides names with '$divider'; give the flow's extraction (eco/6_final.spef)"
+  }
   read_spef $::env(PATH_GROUPS_SPEF)
-  sta::set_path_divider /
 } elseif {[string match 3_* [file tail $::env(PATH_GROUPS_STAGE)]] || [string match 4_* [file tail $::env(PATH_GROUPS_STAGE)]]} {
   estimate_parasitics -placement
 } else {

@@ -189,6 +189,26 @@ those views are typical only.
      -
      -
      -
+   * - r18 first release run of the grade
+     - 5362681
+     - sign-off, views, ``--release``, DRC seeds; not released (views' ``clk`` insertion +14.2 / +13.0 ps)
+     - +16.2 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 58,690
+     - 8,365
+   * - r19 release 1.3
+     - af20a1e
+     - sign-off, views, ``--release``, DRC seeds; released
+     - +16.2 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0
+     - 58,690
+     - 8,365
 
 Records
 -------
@@ -212,7 +232,9 @@ Records
    r15-balance-by-region
    r16-common-trunk
    r17-fanout-rtl
+   r18-release-attempt
+   r19-release-1-3
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r13 (release
-1.2).
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r19 (release
+1.3).

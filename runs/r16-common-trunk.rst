@@ -177,6 +177,13 @@ worst +16.1 ps, no endpoint failing, 73 within 60 ps.
 Routing and sign-off before the ECO stage
 -----------------------------------------
 
+.. image:: ../doc/images/mpr_layout_r16.png
+   :alt: Run r16 by unit
+
+Run r16, routed, before its ECO stage, drawn by ``flow/layout_image.py``.
+The macros, pins and spare-cell groups stand where release 1.2 has them;
+the cells were placed anew at 909 ps.
+
 Detailed routing took 2 h 24 min on 6 threads, beside r15's on 8, to 0
 violations. The final report on the flow's extraction read setup +3.4 ps at
 SS and hold -3.9 ps at FF. The worst setup path was ``prm_data[32]`` to
