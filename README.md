@@ -48,8 +48,9 @@ own script passing, in 1 h 15 min. On the same build, `make release` read
 its views back (pass) and `signoff run --release` gave SIGNOFF PASS (30
 checks passed, the record compared, nothing open); `make drc-seeds` ran
 seeds 1 to 4, each with its own `--out`, all passing. Commits after
-af20a1e change only documents, run records, `runs/signoff.csv` and a
-report target (`make insertion-report`) that no stage reads. Figures that
+af20a1e change only documents, run records, `runs/signoff.csv` and two
+report targets that no stage reads: the new `make insertion-report`, and
+`make path-groups`, which now refuses a SPEF that it cannot read in full. Figures that
 rest on the SRAM views are estimates, because those views are typical
 only. The r13 column is release 1.2, at 1.0 GHz.
 
@@ -99,8 +100,9 @@ specification's stage balance.
 
 ## Status
 
-Closed: release 1.3, as above. Every target of the table is met, and
-`signoff/pending` is empty. The runs of the grade (records in `runs/`):
+Closed: release 1.3, as above. Every target of the table is met but the
+placed-cell count, which stays 17% over the statement of work's "about
+50,000" as in release 1.2, and `signoff/pending` is empty. The runs of the grade (records in `runs/`):
 
 - r14 (9e73e84): release 1.2's flow at 909 ps to global routing, with path groups by pipeline edge at each stage, and release 1.2's layout timed at 909 ps (-66.5 ps). The losses were hold cells on setup paths, no common clock path between the flip-flops' and the clock gates' trees, and OCV on the input paths' whole insertion.
 - r15 (b6a5fde): clock balance by region (139 + 146 balance buffers against 835 + 753), global-route RC fitted to extraction, 22 ps in place of 35 ps of input hold margin, no input hold cell on a path with less than 30 ps of setup slack. Routed: +8.2 ps setup, -2.9 ps hold at FF on the flow's extraction.
@@ -113,7 +115,7 @@ Open: nothing for the release. Weaknesses that stay, with their reasons:
 
 - The `clk` pin's lighter load (design review S5): not changed, since the drop-in is stated on the views' insertion; the die must time its `clk` paths to the new models.
 - For `pclk`, whose pin net is long, the ECO stage's trim measure also takes off the pin net's wire and reads 4.1 ps under the views (r18's layout); the views, on which the target is judged, read -4.9 and -5.9 ps.
-- Placed cells stay 17% over the statement of work's "about 50,000", as in release 1.2 (port buffers, spare cells, hold cells and scan).
+- Placed cells stay 17% over the statement of work's "about 50,000", as in release 1.2 (1,815 hold cells, 608 spare cells, 467 port buffers and the fanout copies).
 
 Releases 1.1 and 1.2 are built from commit abb72c4, whose README gives
 their commands; run r13's record gives release 1.2's build.
