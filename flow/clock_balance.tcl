@@ -3,7 +3,7 @@
 # the arrivals at the gates themselves: the gates of one lane were clocked
 # 240 to 360 ps after the port. Each group of clock sinks (the flip-flops
 # below one clock gate or on one ungated leaf net, or an SRAM clock pin
-# behind its own buffer) is measured, and a group that is early gets
+# behind its own gate) is measured, and a group that is early gets
 # buffers ahead of its gate or buffer until its mean arrival is within
 # balance_tolerance of the latest group's. The tolerance is half of one
 # buffer's delay, so that a buffer never overshoots further.
@@ -115,8 +115,9 @@ proc ::dummy_load {inst} {
 }
 
 # GROUPS
-# A group is entered at one input pin: a clock gate's CLK, or the A pin of
-# an ungated buffer whose loads are all flip-flops or all SRAM clock pins.
+# A group is entered at one input pin: a clock gate's CLK (an SRAM's gate
+# too), or the A pin of an ungated buffer whose loads are all flip-flops or
+# all SRAM clock pins.
 # Each group is a list of that pin and the names of its sinks' clock pins.
 proc ::clock_groups {} {
   set block [ord::get_db_block]
@@ -124,8 +125,15 @@ proc ::clock_groups {} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      if {[::ungated_from_clk [[$inst findITerm CLK] getNet]]} {
-        set sinks [lmap flop [::flops_below [[$inst findITerm GCLK] getNet]] { string cat [$flop getName] /CLK }]
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net != "NULL" && [::ungated_from_clk $clock_net]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks [lmap flop [::flops_below $gated] { string cat [$flop getName] /CLK }]
+        foreach iterm [$gated getITerms] {
+          if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
         if {[llength $sinks] > 0} {
           lappend groups [list [$inst findITerm CLK] $sinks]
         }

@@ -38,13 +38,16 @@ foreach gate [$block getInsts] {
   }
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set macro_sinks 0
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $iterm $x $y]
+      incr macro_sinks [[[$iterm getInst] getMaster] isBlock]
     }
   }
-  if {[llength $sinks] == 0} {
+  # SRAM gates stay single; flow/post_cts.tcl places them
+  if {[llength $sinks] == 0 || $macro_sinks > 0} {
     continue
   }
   set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \

@@ -6,12 +6,14 @@ estimate_parasitics -placement
 ::clock_balance "tree stage" clock_balance {} {estimate_parasitics -placement}
 ::trunk_pad {estimate_parasitics -placement}
 
-# SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
-# the net above the nearest leaf of the clk tree that reaches flip-flops
-# and has no clock gate above it. The SRAM then sits as deep in the tree as
-# the registers that talk to it, and a long leaf wire does not slow its
-# clock edge.
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each SRAM's clock gate is placed beside the macro's clock pin and clocked
+# from the net above the nearest leaf of the clk tree that reaches
+# flip-flops and has no clock gate above it. The SRAM then sits as deep in
+# the tree as the registers that talk to it. Where its clock would arrive
+# later than the mean of the latest flip-flop group, the gate is hung one
+# level higher, so that the balance never pads every other group up to a
+# late macro clock.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
@@ -39,8 +41,13 @@ if {[llength $leaves] == 0} {
   error "post_cts: no ungated leaf nets on the clk tree"
 }
 
-foreach name $::sram_clock_pins {
+set_case_analysis 0 [get_ports scan_en]
+set latest [::balance_report "flip-flop groups before the SRAM gates" [::clock_groups]]
+
+foreach entry $::sram_clock_gates {
+  lassign $entry name gate_name
   set macro [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set pin [$macro findITerm clk]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -53,17 +60,29 @@ foreach name $::sram_clock_pins {
 
   # beside the pin edge, outside the macro
   set outside [expr {$x - [[$macro getBBox] xMin] < [[$macro getBBox] xMax] - $x ? -2 * $dbu : 2 * $dbu}]
-  set base [string map {/ _} $name]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${base}_clock_buffer]
-  set clock_net [odb::dbNet_create $block ${base}_clock]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  $buffer setLocation [expr {$x + $outside}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s/clk buffered from %s, beside leaf %s" $name [$parent getName] [$leaf_buffer getName]]
+  $gate setLocation [expr {$x + $outside}] $y
+  $gate setPlacementStatus PLACED
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin connect $parent
+  estimate_parasitics -placement
+  set arrival [get_property [sta::find_pin $name/clk] arrival_max_rise]
+  set level 1
+  while {$arrival > $latest} {
+    set driver [::net_driver $parent]
+    if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    $clock_pin disconnect
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    set arrival [get_property [sta::find_pin $name/clk] arrival_max_rise]
+    incr level
+  }
+  puts [format "post_cts: %s/clk gated by %s from %s, %d levels above leaf %s, arrival %.1f ps (latest group %.1f ps)" \
+    $name $gate_name [$parent getName] $level [$leaf_buffer getName] $arrival $latest]
 }
+unset_case_analysis [get_ports scan_en]
 global_connect
 detailed_placement
 

@@ -14,25 +14,30 @@ source $::env(MPR_ROOT)/flow/clock_gates.tcl
 # tree's, so the tree is built with M5's 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
+# SRAM CLOCK GATES
 # The tree builder puts macros on a tree of their own, which clocks them
-# well ahead of the flip-flops. Their clock pins are taken off the net
-# here and hung on the register tree by flow/post_cts.tcl.
+# well ahead of the flip-flops. Each SRAM is clocked through the clock gate
+# of its wrapper, so the gate's clock pin is taken off the net here and
+# hung on the register tree by flow/post_cts.tcl.
 
 # ::ungated_from_clk and the group balancing of flow/post_cts.tcl
 source $::env(MPR_ROOT)/flow/clock_balance.tcl
 
-set ::sram_clock_pins {}
+set ::sram_clock_gates {}
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
     continue
   }
-  set pin [$instance findITerm clk]
-  set net [$pin getNet]
-  if {$net == "NULL" || ![::ungated_from_clk $net]} {
-    error "pre_cts: [$instance getName]/clk is not clocked from the clk port through buffers only"
+  set net [[$instance findITerm clk] getNet]
+  set gate [expr {$net == "NULL" ? "NULL" : [::net_driver $net]}]
+  if {$gate == "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "pre_cts: [$instance getName]/clk is not driven by a clock gate of its own"
+  }
+  set pin [$gate findITerm CLK]
+  if {![::ungated_from_clk [$pin getNet]]} {
+    error "pre_cts: the clock gate [$gate getName] of [$instance getName] is not clocked from the clk port through buffers only"
   }
   $pin disconnect
-  lappend ::sram_clock_pins [$instance getName]
+  lappend ::sram_clock_gates [list [$instance getName] [$gate getName]]
 }
-puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clk net"
+puts "pre_cts: [llength $::sram_clock_gates] SRAM clock gates taken off the clk net"

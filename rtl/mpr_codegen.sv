@@ -1,6 +1,7 @@
 // C/A code generator that fills the code table after every core reset.
 module mpr_codegen (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_branch,
   output logic        write,      // word written at the next edge
   output logic        odd,        // odd word, for the odd-word macro
@@ -130,12 +131,24 @@ module mpr_codegen (
     .rst_n    (reset_n)
   );
 
+  // TABLE CLOCK
+  // The generator's registers hold once the table is complete, so their
+  // clock stops then. The gate is open during reset.
+  logic done;
+  logic table_clk;
+
+  mpr_icg u_gate (
+    .clk         (clk),
+    .enable      (!done | !reset_n[0]),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
   // WORD COUNTER AND SHIFT REGISTERS
   // Each shift register has four equal copies, one per 19 history entries below.
   logic [9:0]                 count_q;    // word index 16 p + w, 512 when the table is complete
   (* keep *) logic [3:0][9:0] g1_q;
   (* keep *) logic [3:0][9:0] g2_q;
-  logic                       done;
   logic                       last_word;
   logic                       reload;     // next PRN, or all ones once the table is complete
   logic [9:0]                 g1_next;
@@ -145,7 +158,7 @@ module mpr_codegen (
   assign last_word = count_q[3:0] == 4'd15;
   assign reload    = last_word | done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!reset_n[0]) begin
       count_q <= '0;
     end else begin
@@ -154,7 +167,7 @@ module mpr_codegen (
   end
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_clk) begin
       if (!reset_n[1+copy]) begin
         g1_q[copy] <= '1;
         g2_q[copy] <= '1;
@@ -185,7 +198,7 @@ module mpr_codegen (
   (* keep *) logic [1:0][4:0] prn_next_q;
   logic [7:0]                 taps;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!reset_n[0]) begin
       prn_next_q <= '0;
     end else if (count_q[3:0] == 4'd14) begin
@@ -201,7 +214,7 @@ module mpr_codegen (
   // Eleven copies bound the fanout of the selectors below; the last serves selects 60 to 66.
   (* keep *) logic [8*COPIES-1:0] shift_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     shift_q <= {COPIES{4'd10 - taps[3:0], 4'd10 - taps[7:4]}};
   end
 
@@ -245,7 +258,7 @@ module mpr_codegen (
   assign chips[62:0] = g1_history[62:0] ^ tap_chips[62:0] ^ tap_chips[126:64];
   assign chips[63]   = (g1_history[63] ^ tap_chips[63] ^ tap_chips[127]) & !last_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     word    <= chips;
     address <= count_q[8:1];
     odd     <= count_q[0];

@@ -12,6 +12,7 @@ module mpr_lane (
   input  logic [3:0]  window,          // window sign bits, edge 6
   input  logic        frame_enable,    // lane enable of the sequencer's frame
   input  logic [3:0]  frame_shift,     // output shift of the sequencer's frame
+  input  logic        output_window,   // edges 11 to 13 load at the next edge
   input  logic        word_done,       // port registers load at the next edge
   input  logic        sat_clear,
   output logic        sat_sticky,
@@ -186,20 +187,32 @@ module mpr_lane (
   // OUTPUT SETTINGS
   // The frame's shift is taken with its slot 0 and holds until the frame's word has left.
   // Each half has one copy for its rounding and five for its shifter.
-  logic [3:0]                  shift9_q;
+  logic                        shift_clk;
   (* keep *) logic [11:0][3:0] shift10_q;
 
-  always_ff @(posedge lane_clk) begin
-    if (!reset_n[1]) begin
-      shift9_q <= '0;
-    end else if (first_q[8]) begin
-      shift9_q <= frame_shift;
-    end
+  mpr_icg u_shift_gate (
+    .clk         (clk),
+    .enable      (first_q[8] | !reset_n[1]),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift10_q <= {12{frame_shift}};
   end
 
-  always_ff @(posedge lane_clk) begin
-    shift10_q <= {12{shift9_q}};
-  end
+  // OUTPUT STAGES
+  // Edges 11 to 13 are read only by the port register and the sticky flag,
+  // once a frame. They are clocked in the three cycles in which the frame's
+  // last sum passes through them, and hold otherwise.
+  logic output_clk;
+
+  mpr_icg u_output_gate (
+    .clk         (clk),
+    .enable      (output_window | !reset_n[1]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // I AND Q
   logic [1:0] saturated13;
@@ -268,7 +281,7 @@ module mpr_lane (
     // edge 11: round half up
     assign rounding = (shift10_q[6*half] == 4'd0) ? 29'd0 : 29'd1 << (shift10_q[6*half] - 4'd1);
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge output_clk) begin
       round11_q <= sum10_q + rounding;
     end
 
@@ -280,14 +293,14 @@ module mpr_lane (
       assign shift0[k] = shift10_q[6*half+1+k/6][0] ? shift1[(k+1 > 28) ? 28 : k+1] : shift1[k];
     end
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge output_clk) begin
       scaled12_q <= shift0;
     end
 
     // edge 13: saturate
     assign fits = (&scaled12_q[28:15]) | !(|scaled12_q[28:15]);
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge output_clk) begin
       if (fits) begin
         out13_q <= scaled12_q[15:0];
       end else begin

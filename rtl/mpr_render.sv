@@ -44,6 +44,7 @@ module mpr_render #(
 
   mpr_codegen u_codegen (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset_branch (rst_n[0]),
     .write        (code_write),
     .odd          (code_odd),
@@ -83,6 +84,7 @@ module mpr_render #(
   logic [LANES-1:0]       lane_enable;
   logic [3:0]             frame_shift;
   logic                   word_done;
+  logic                   output_window;
 
   assign state_write_data[127:77] = '0;
 
@@ -132,92 +134,102 @@ module mpr_render #(
     .lane_window         (lane_window),
     .lane_enable         (lane_enable),
     .frame_shift         (frame_shift),
+    .output_window       (output_window),
     .word_done           (word_done)
   );
 
   // PARAMETER MACROS
   // Beat b of a record is row {page, ray} of macro b.
   mpr_ram_256x128 u_prm0 (
-    .clk        (clk),
-    .enable     (prm_enable),
-    .write      (prm_wr_en),
-    .address    (prm_address),
-    .write_data (prm_wr_data[127:0]),
-    .read_data  (prm_read_data[127:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (prm_enable),
+    .write       (prm_wr_en),
+    .address     (prm_address),
+    .write_data  (prm_wr_data[127:0]),
+    .read_data   (prm_read_data[127:0])
   );
 
   mpr_ram_256x128 u_prm1 (
-    .clk        (clk),
-    .enable     (prm_enable),
-    .write      (prm_wr_en),
-    .address    (prm_address),
-    .write_data (prm_wr_data[255:128]),
-    .read_data  (prm_read_data[255:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (prm_enable),
+    .write       (prm_wr_en),
+    .address     (prm_address),
+    .write_data  (prm_wr_data[255:128]),
+    .read_data   (prm_read_data[255:128])
   );
 
   mpr_ram_256x128 u_prm2 (
-    .clk        (clk),
-    .enable     (prm_enable),
-    .write      (prm_wr_en),
-    .address    (prm_address),
-    .write_data (prm_wr_data[383:256]),
-    .read_data  (prm_read_data[383:256])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (prm_enable),
+    .write       (prm_wr_en),
+    .address     (prm_address),
+    .write_data  (prm_wr_data[383:256]),
+    .read_data   (prm_read_data[383:256])
   );
 
   // STATE BANKS
   mpr_ram_128x64 u_state_a_lo (
-    .clk        (clk),
-    .enable     (state_a_enable),
-    .write      (state_a_write),
-    .address    (state_a_address),
-    .write_data (state_write_data[63:0]),
-    .read_data  (state_a_read_data[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (state_a_enable),
+    .write       (state_a_write),
+    .address     (state_a_address),
+    .write_data  (state_write_data[63:0]),
+    .read_data   (state_a_read_data[63:0])
   );
 
   mpr_ram_128x64 u_state_a_hi (
-    .clk        (clk),
-    .enable     (state_a_enable),
-    .write      (state_a_write),
-    .address    (state_a_address),
-    .write_data (state_write_data[127:64]),
-    .read_data  (state_a_read_data[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (state_a_enable),
+    .write       (state_a_write),
+    .address     (state_a_address),
+    .write_data  (state_write_data[127:64]),
+    .read_data   (state_a_read_data[127:64])
   );
 
   mpr_ram_128x64 u_state_b_lo (
-    .clk        (clk),
-    .enable     (state_b_enable),
-    .write      (state_b_write),
-    .address    (state_b_address),
-    .write_data (state_write_data[63:0]),
-    .read_data  (state_b_read_data[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (state_b_enable),
+    .write       (state_b_write),
+    .address     (state_b_address),
+    .write_data  (state_write_data[63:0]),
+    .read_data   (state_b_read_data[63:0])
   );
 
   mpr_ram_128x64 u_state_b_hi (
-    .clk        (clk),
-    .enable     (state_b_enable),
-    .write      (state_b_write),
-    .address    (state_b_address),
-    .write_data (state_write_data[127:64]),
-    .read_data  (state_b_read_data[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (state_b_enable),
+    .write       (state_b_write),
+    .address     (state_b_address),
+    .write_data  (state_write_data[127:64]),
+    .read_data   (state_b_read_data[127:64])
   );
 
   // CODE MACROS
   mpr_ram_256x64 u_code_even (
-    .clk        (clk),
-    .enable     (code_even_enable),
-    .write      (code_even_write),
-    .address    (code_even_address),
-    .write_data (code_word),
-    .read_data  (code_even_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (code_even_enable),
+    .write       (code_even_write),
+    .address     (code_even_address),
+    .write_data  (code_word),
+    .read_data   (code_even_read_data)
   );
 
   mpr_ram_256x64 u_code_odd (
-    .clk        (clk),
-    .enable     (code_odd_enable),
-    .write      (code_odd_write),
-    .address    (code_odd_address),
-    .write_data (code_word),
-    .read_data  (code_odd_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (code_odd_enable),
+    .write       (code_odd_write),
+    .address     (code_odd_address),
+    .write_data  (code_word),
+    .read_data   (code_odd_read_data)
   );
 
   // LANES
@@ -225,22 +237,23 @@ module mpr_render #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mpr_lane u_lane (
-      .clk          (clk),
-      .scan_en      (scan_en),
-      .reset_branch (rst_n[1 + 2 * lane / LANES]),
-      .delay        (lane_delay[lane]),
-      .gain         (lane_gain[lane]),
-      .code_sum     (lane_code[lane]),
-      .carrier      (lane_carrier[lane]),
-      .active       (lane_active[lane]),
-      .first_slot   (lane_first[lane]),
-      .window       (lane_window[lane]),
-      .frame_enable (lane_enable[lane]),
-      .frame_shift  (frame_shift),
-      .word_done    (word_done),
-      .sat_clear    (sat_clear[lane]),
-      .sat_sticky   (sat_sticky[lane]),
-      .sample       (lane_sample[lane])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .reset_branch  (rst_n[1 + 2 * lane / LANES]),
+      .delay         (lane_delay[lane]),
+      .gain          (lane_gain[lane]),
+      .code_sum      (lane_code[lane]),
+      .carrier       (lane_carrier[lane]),
+      .active        (lane_active[lane]),
+      .first_slot    (lane_first[lane]),
+      .window        (lane_window[lane]),
+      .frame_enable  (lane_enable[lane]),
+      .frame_shift   (frame_shift),
+      .output_window (output_window),
+      .word_done     (word_done),
+      .sat_clear     (sat_clear[lane]),
+      .sat_sticky    (sat_sticky[lane]),
+      .sample        (lane_sample[lane])
     );
   end
 

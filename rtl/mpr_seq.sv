@@ -59,6 +59,7 @@ module mpr_seq #(
   output logic [LANES-1:0][3:0]  lane_window,      // window sign bits, edge 6
   output logic [LANES-1:0]       lane_enable,      // lane enables of the frame
   output logic [3:0]             frame_shift,      // output shift of the frame
+  output logic                   output_window,    // lane output stages load at the next edge
   output logic                   word_done         // port registers load at the next edge
 );
 
@@ -94,6 +95,7 @@ module mpr_seq #(
   logic [3:0]            frame_shift_q;
   logic                  started_q;        // frame 0 has had its last slot
   logic                  word_done_q;
+  logic                  output_window_q;
   logic                  frame_end;
   logic [6:0]            cycle_next;
 
@@ -102,13 +104,14 @@ module mpr_seq #(
 
   always_ff @(posedge clk) begin
     if (!reset_n[0]) begin
-      cycle_q        <= 7'd99;
-      stream_cycle_q <= 7'd99;
-      odd_frame_q    <= 1'b1;
-      table_ready_q  <= 1'b0;
-      frame_enable_q <= '0;
-      started_q      <= 1'b0;
-      word_done_q    <= 1'b0;
+      cycle_q         <= 7'd99;
+      stream_cycle_q  <= 7'd99;
+      odd_frame_q     <= 1'b1;
+      table_ready_q   <= 1'b0;
+      frame_enable_q  <= '0;
+      started_q       <= 1'b0;
+      word_done_q     <= 1'b0;
+      output_window_q <= 1'b0;
     end else begin
       cycle_q        <= cycle_next;
       stream_cycle_q <= cycle_next;
@@ -119,6 +122,8 @@ module mpr_seq #(
       end
       started_q   <= started_q | (cycle_q == 7'd95);
       word_done_q <= started_q & (cycle_q == 7'd7);
+      // The last slot's sums are complete from cycle 5 and reach the lanes' output rank in cycle 7.
+      output_window_q <= (cycle_q >= 7'd4) & (cycle_q <= 7'd6);
     end
   end
 
@@ -132,6 +137,7 @@ module mpr_seq #(
   assign lane_enable  = frame_enable_q;
   assign frame_shift  = frame_shift_q;
   assign word_done    = word_done_q;
+  assign output_window = output_window_q;
 
   // EDGE 0: SLOT ADDRESS
   logic       read_q;    // ray slot in this cycle
@@ -323,22 +329,30 @@ module mpr_seq #(
   // EDGE 3: CODE WINDOW REQUEST
   // The window holds chips c - 1 to c + 2 modulo 1023 and starts at chip a = c - 1.
   // Its words are a >> 6 and the next one, one even and one odd; word 15 is followed by word 0.
+  // The second word is read only when the window reaches past the first
+  // word's last chip, or past chip 1022 of word 15 (window start 1020), where
+  // chip 1023 is skipped. A macro that is not read keeps its last word,
+  // which no window position then selects.
   logic [9:0] window_start;
   logic [3:0] word_index;
+  logic       next_word;
   logic [7:0] even_address_q;
   logic [7:0] odd_address_q;
-  logic       code_read_q;
+  logic       even_read_q;
+  logic       odd_read_q;
   logic [6:0] window_offset3_q;    // first chip in {even[3:0], odd, even}
   logic [3:1] skip3_q;             // chip 1023 lies before this window position
   logic [3:0] data3_q;             // data bit of each window position
 
   assign window_start = (chip == 10'd0) ? 10'd1022 : chip - 10'd1;
   assign word_index   = window_start[9:6];
+  assign next_word    = (window_start[5:0] >= 6'd61) | (window_start == 10'd1020);
 
   always_ff @(posedge clk) begin
     even_address_q   <= {prn_q, word_index[3:1] + {2'd0, word_index[0]}};
     odd_address_q    <= {prn_q, word_index[3:1]};
-    code_read_q      <= active;
+    even_read_q      <= active & (!word_index[0] | next_word);
+    odd_read_q       <= active & (word_index[0] | next_word);
     window_offset3_q <= {word_index[0], window_start[5:0]};
     skip3_q[1]       <= chip == 10'd0;
     skip3_q[2]       <= (chip == 10'd0) | (chip == 10'd1022);
@@ -352,8 +366,8 @@ module mpr_seq #(
   // The code generator owns the code macros until the table is complete.
   assign code_even_write   = code_write & !code_odd;
   assign code_odd_write    = code_write & code_odd;
-  assign code_even_enable  = code_even_write | code_read_q;
-  assign code_odd_enable   = code_odd_write | code_read_q;
+  assign code_even_enable  = code_even_write | even_read_q;
+  assign code_odd_enable   = code_odd_write | odd_read_q;
   assign code_even_address = code_write ? code_address : even_address_q;
   assign code_odd_address  = code_write ? code_address : odd_address_q;
 

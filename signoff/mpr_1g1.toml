@@ -12,3 +12,11 @@ layout = "eco/6_final"
 synth = "$flow/base/1_2_yosys.v"
 odb = "$flow/$layout.odb"
 gds = "$flow/$layout.gds"
+
+# A write-bank state macro whose gate closes in frame cycles 96 to 99 while
+# its ce_in is high must fail the macro clock check.
+[[fault]]
+name = "state_gate_closed"
+patch = "tests/faults/state_gate_closed.patch"
+command = "make macro-clocks"
+says = "macro clock differs from ce_in"

@@ -57,7 +57,36 @@ formal:
 	$(call expect_proof,rtl,,0)
 	$(call expect_proof,held_rewritten,sed -i 's/assign held_waiting = full \&\& !prm_wr_en;/assign held_waiting = full;/' $(FORMAL_WORK)/held_rewritten/mpr_stream.sv && ! cmp -s rtl/mpr_stream.sv $(FORMAL_WORK)/held_rewritten/mpr_stream.sv,2)
 
-check-tests: formal
+# CODE WINDOW
+# The sequencer's code window fetch passes its own bench (exit 0) and misses
+# (exit 1) on two copies: one without the second word at window start 1020,
+# one that never reads a second word.
+WINDOW_WORK = build/window
+
+define expect_window
+	$(PYTHON) tests/window/run_window_test.py --sequencer $(2) --work $(WINDOW_WORK)/$(1); status=$$?; \
+	echo "run_window_test.py $(1): exit $$status, expected $(3)"; test $$status -eq $(3)
+endef
+
+.PHONY: window-test
+
+window-test:
+	mkdir -p $(WINDOW_WORK)/no_wrap_word $(WINDOW_WORK)/no_next_word
+	sed "s/ | (window_start == 10'd1020)//" rtl/mpr_seq.sv > $(WINDOW_WORK)/no_wrap_word/mpr_seq.sv && ! cmp -s rtl/mpr_seq.sv $(WINDOW_WORK)/no_wrap_word/mpr_seq.sv
+	sed "s/assign next_word    = .*;/assign next_word    = 1'b0;/" rtl/mpr_seq.sv > $(WINDOW_WORK)/no_next_word/mpr_seq.sv && ! cmp -s rtl/mpr_seq.sv $(WINDOW_WORK)/no_next_word/mpr_seq.sv
+	$(call expect_window,rtl,rtl/mpr_seq.sv,0)
+	$(call expect_window,no_wrap_word,$(WINDOW_WORK)/no_wrap_word/mpr_seq.sv,1)
+	$(call expect_window,no_next_word,$(WINDOW_WORK)/no_next_word/mpr_seq.sv,1)
+
+# MACRO CLOCKS
+# Each SRAM macro's clock must pulse in exactly the cycles in which its ce_in
+# is high, on every run of the locked bench.
+.PHONY: macro-clocks
+
+macro-clocks:
+	$(PYTHON) tests/macro_clocks/check_macro_clocks.py
+
+check-tests: formal window-test macro-clocks
 	$(call expect_exit,check_fanout.py,fanout_merged_clone.v,1)
 	$(call expect_exit,check_fanout.py,fanout_cloned.v,0)
 	$(call expect_exit,check_fanout.py,netlist_unreadable.v,2)
