@@ -207,8 +207,14 @@ out. PRN p (stored as 0 to 31) occupies 16 words of 64 chips: chip
 ``64 w + i`` is bit ``i`` of word ``w``, and bit 63 of word 15 (chip 1023)
 is zero. Even words lie in code macro 0 and odd words in code macro 1, at
 address ``8 p + (w >> 1)``. Any four consecutive chips, including the wrap
-from 1022 to 0, then lie in one even and one odd word, so the window is one
-read of each macro.
+from 1022 to 0, then lie in one even and one odd word, so the window never
+needs more than one read of each macro. Each macro is read only when the
+window needs its word: the word of the window's first chip ``a = c - 1``
+always, and the next word only when the window runs past the first word's
+last chip (``a[5:0] >= 61``) or past chip 1022 (``a = 1020``, that is
+``c = 1021``, where chip 1023 is skipped). That is 48 of the 1,023 chip
+positions. A macro that is not read keeps its last word on its outputs, and
+no window position selects it then.
 
 The generator writes one word per clock, 512 words from frame 0 cycle 0, and
 the table is ready from frame 5. The ready flag is sampled at frame starts
@@ -405,10 +411,23 @@ flip-flops form chain 0 and the ``clk`` flip-flops chains 1 to 9, each of at
 most about 1,000 flip-flops. The chain count was fixed at the trial
 synthesis, which gave about 8,450 ``clk`` flip-flops. Clock gates are ASAP7 ICG cells behind
 ``mpr_icg``, with the test enable on ``scan_en``. Each lane is gated on its
-enable, the record buffer on a beat capture, the port registers to one load
-a frame, and the APB registers on a write. Every functional clock gate is
-forced open while its domain's reset tree leaf is asserted, so that reset
-reaches the registers behind it.
+enable, its output stages (edges 11 to 13) to the three cycles in which the
+frame's last sums pass through them, and its output shift copies to the
+cycle after its slot-0 flag. The record buffer is gated on a beat capture,
+the port registers to one load a frame, the code generator off once the
+table is complete, and the APB registers on a write. Every functional clock
+gate is forced open while its domain's reset tree leaf is asserted, so that
+reset reaches the registers behind it.
+
+Each SRAM is clocked through a gate of its own in its wrapper, whose enable
+is the macro's ``ce_in`` itself and nothing else. A macro therefore sees a
+clock edge in exactly the cycles in which it is read or written, and none
+while a reset holds its ``ce_in`` low. After a core reset the code macros
+are clocked in the code generator's 512 write cycles and then only for
+reads. In ``shift`` the test enable opens every SRAM gate, so each macro
+is clocked in every shift cycle with whatever ``ce_in``, ``we_in`` and
+address the scan registers hold, as before release 1.4. Its contents are
+lost by a shift, and a core reset after test refills the code table.
 
 Floorplan
 ---------
@@ -487,7 +506,7 @@ Power, clock and threshold voltage
 
 - M1 and M2 rails, M5 and M6 straps, sparse M7 straps for via landings, and an M8 and M9 mesh that carries the block's supply pins. Macro grids join the macros' M4 supply pins from M5 and M6.
 - Static IR drop stays under 3% on each rail, at the workload's power with 3.3 mW per fakeram_256x128, 2.2 mW per fakeram_256x64 and 1.65 mW per fakeram7_128x64 at 1.1 GHz (estimates; 3, 2 and 1.5 mW at 1.0 GHz).
-- One clock tree for ``clk`` from its north pin, built with M5 wire RC. The tree builder gives the flip-flops and the clock gates trees of their own from the port. The gates' root is moved onto the end of the flip-flops' trunk, the buffers from the north pin to the centre of the block, so every pair of registers shares that trunk and CRPR takes back its OCV. The SRAM clock pins are hung on the register tree after the tree is built. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps.
+- One clock tree for ``clk`` from its north pin, built with M5 wire RC. The tree builder gives the flip-flops and the clock gates trees of their own from the port. The gates' root is moved onto the end of the flip-flops' trunk, the buffers from the north pin to the centre of the block, so every pair of registers shares that trunk and CRPR takes back its OCV. The SRAM clock gates are hung on the register tree after the tree is built, each beside its macro's clock pin, from the net above the nearest ungated leaf or, where the macro's clock would then arrive after the latest flip-flop group, from a level higher, so that the balance never pads the other groups up to a late macro clock. Port registers are clocked within 50 ps (5% of the period) of the mean arrival at every corner, and the clock slew at TT is at most 60 ps.
 - Every clock gate is copied once for each compact group of its registers (at most 50 um in width plus height, halved down to 6 registers), since a lane's first stages sit beside the sequencer and its last ones in its row. After the tree is built, and again on the global routes, the groups (the registers below one gate, or on one ungated leaf) are balanced to the latest one's mean arrival within 12 ps. Each round pads the highest net of the tree whose groups are all early by more than 12 ps with one BUFx12 ahead of all its loads, so an early region is padded once where its paths share the delay, and a group alone gets a BUFx2 ahead of its gate or leaf buffer. Release 1.2 padded every early group on its own, with 1,716 buffers. The delay that the shared trunk takes out of the branches goes back at its top (BUFx12 beside the pin) until the tree stage's mean register arrival is within 12 ps of release 1.2's tree on the same placement (422.7 ps on the stage's estimates), because the die balances its own tree to that insertion.
 - The tree's own budgets at SS are 500 ps of insertion delay and 50 ps of skew, which the clock-tree script checks. The skew budget keeps every register within the port rule's 50 ps of the mean without moving it, and keeps the hold repair between any two registers to what 50 ps of skew and 10 ps of uncertainty call for. The insertion budget allows for the balancing, which brings every group up to the latest one.
 - LVT is the main flavour (flip-flops, clock tree and most logic). SLVT is used only on critical paths, at most 25% of cells.

@@ -147,8 +147,14 @@ proc ::worst_slack {kind} {
   return $worst
 }
 
+# Setup is judged and repaired as func signs it off, with scan_en held
+# low: with scan_en free, the 909 ps clock also times scan_en into the
+# clock gates' test enables, which only shift mode uses (at 10 ns). Hold is
+# judged with scan_en free, which covers the shift paths too.
 proc ::eco_violations {label} {
+  set_case_analysis 0 [get_ports scan_en]
   set setup [::worst_slack max]
+  unset_case_analysis [get_ports scan_en]
   set hold [::worst_slack min]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
@@ -448,7 +454,10 @@ if {$electrical > 0} {
 }
 
 # Small margins, so that only the last violations change
-repair_timing -setup_margin 0 -hold_margin 5 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked while the new and resized ones are legalised.

@@ -40,7 +40,7 @@ set out [open $::env(PATH_GROUPS_TSV) w]
 puts $out [join {slack start end start_clock end_clock launch_latency capture_latency skew arrival} \t]
 set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
   -slack_max $::env(PATH_GROUPS_SLACK) -unique_paths_to_endpoint]
-foreach end $ends {
+proc write_end {out end} {
   set figures [lmap value [list [$end slack] [$end source_clk_latency] [$end target_clk_delay] [$end clk_skew] [$end data_arrival_time]] {
     format %.1f [expr {$value * 1e12}]
   }]
@@ -48,8 +48,36 @@ foreach end $ends {
   puts $out [join [list $slack [get_full_name [sta::get_property $end startpoint]] [get_full_name [sta::get_property $end endpoint]] \
     [get_full_name [sta::get_property $end startpoint_clock]] [get_full_name [$end target_clk]] $launch $capture $skew $arrival] \t]
 }
+
+set listed [dict create]
+foreach end $ends {
+  write_end $out $end
+  dict set listed [get_full_name [sta::get_property $end endpoint]] 1
+}
+set count [llength $ends]
+
+# The SRAM clock gates' enables are listed whatever their slack, since
+# they have the address's budget less the gate's own delay and setup. A
+# search's paths are written before the next search, which frees them.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_render/u_(prm\d|state_\w+|code_\w+)/u_gate/u_cell$} $name]} {
+    continue
+  }
+  incr gates
+  if {![dict exists $listed $name/ENA]} {
+    foreach end [sta::find_timing_paths -path_delay max -to [sta::find_pin $name/ENA] -group_path_count 1 -endpoint_path_count 1] {
+      write_end $out $end
+      incr count
+    }
+  }
+}
+if {$gates != 9} {
+  error "path_groups: $gates SRAM clock gates found, not 9"
+}
 close $out
-puts "path_groups: [llength $ends] endpoints under $::env(PATH_GROUPS_SLACK) ps"
+puts "path_groups: $count endpoints, those under $::env(PATH_GROUPS_SLACK) ps and the SRAM clock gate enables"
 
 # CLOCK TREE
 report_clock_skew -setup -digits 1

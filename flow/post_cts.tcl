@@ -41,6 +41,13 @@ if {[llength $leaves] == 0} {
   error "post_cts: no ungated leaf nets on the clk tree"
 }
 
+# The wrappers' ICGx2 drives a macro's 25 fF clock pin in 79 ps at SS (40 ps
+# input slew, Liberty table), where ICGx8DC takes 35 ps. Hung on the
+# register tree with ICGx2, the gates of run r20 needed two to four levels
+# more, whose long wires slowed whole halves of the tree and raised every
+# group's arrival by about 20 ps on the global routes.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
 set_case_analysis 0 [get_ports scan_en]
 set latest [::balance_report "flip-flop groups before the SRAM gates" [::clock_groups]]
 
@@ -60,6 +67,7 @@ foreach entry $::sram_clock_gates {
 
   # beside the pin edge, outside the macro
   set outside [expr {$x - [[$macro getBBox] xMin] < [[$macro getBBox] xMax] - $x ? -2 * $dbu : 2 * $dbu}]
+  $gate swapMaster $sram_gate_master
   $gate setLocation [expr {$x + $outside}] $y
   $gate setPlacementStatus PLACED
   set clock_pin [$gate findITerm CLK]
@@ -110,8 +118,14 @@ source $::env(MPR_ROOT)/flow/port_clocks.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# then hold on the input paths with a margin of their own (flow/port_hold.tcl)
-repair_timing_helper
+# Setup as func signs it off, with scan_en held low, so that the 909 ps
+# clock does not time scan_en into the clock gates' test enables; hold with
+# scan_en free, so that the shift paths keep their repair; then hold on
+# the input paths with a margin of their own (flow/port_hold.tcl).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
 source $::env(MPR_ROOT)/flow/port_hold.tcl
 ::port_hold_repair "tree stage"
 detailed_placement

@@ -9,13 +9,17 @@ set added [::clock_balance "global routes" clock_balance_grt \
 
 # PORT BUDGETS AND TIMING REPAIR
 # The mean clock arrival moved, so the constraints are read again, and
-# hold and setup are repaired on the balanced tree, in the order of the
-# stock stage (repair inside an incremental session stops with EST-0104).
+# setup (with scan_en held low, as in flow/post_cts.tcl) and hold are
+# repaired on the balanced tree (repair inside an incremental session
+# stops with EST-0104).
 if {$added > 0} {
   set ::clock_tree_built 1
   source $::env(MPR_ROOT)/constraints/mpr.sdc
   estimate_parasitics -global_routing
-  repair_timing_helper
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing_helper -setup
+  unset_case_analysis [get_ports scan_en]
+  repair_timing_helper -hold
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt

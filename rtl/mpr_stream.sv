@@ -227,16 +227,29 @@ module mpr_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int ray = 0; ray < RAYS; ray++) begin
-      if (!leaf_n[ray / GROUP_RAYS]) begin
-        shadow_written[ray] <= 1'b0;
-        ray_written[ray] <= 1'b0;
-      end else if (swap_group[ray / GROUP_RAYS]) begin
-        shadow_written[ray] <= 1'b0;
-        ray_written[ray] <= shadow_written[ray] || ray_set[ray];
-      end else begin
-        shadow_written[ray] <= shadow_written[ray] || ray_set[ray];
+  // A group's flags change only at a swap or a record write to one of its
+  // rays (its write block), so each group is clocked only then.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_flags
+    logic flag_clock;
+
+    mpr_icg u_gate (
+      .clk         (clk),
+      .enable      (swap_group[group] || write_block[group] || !leaf_n[group]),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock) begin
+      for (int ray = group * GROUP_RAYS; ray < (group + 1) * GROUP_RAYS; ray++) begin
+        if (!leaf_n[group]) begin
+          shadow_written[ray] <= 1'b0;
+          ray_written[ray] <= 1'b0;
+        end else if (swap_group[group]) begin
+          shadow_written[ray] <= 1'b0;
+          ray_written[ray] <= shadow_written[ray] || ray_set[ray];
+        end else begin
+          shadow_written[ray] <= shadow_written[ray] || ray_set[ray];
+        end
       end
     end
   end

@@ -33,7 +33,12 @@ def register(pin):
     return parts[:-1], parts[-1]
 
 
+SRAM_GATE = re.compile(r"^u_render/(u_prm\d|u_state_\w+|u_code_\w+)/u_gate/u_cell/ENA$")
+
+
 def label(pin, clock, edges, ports):
+    if SRAM_GATE.match(pin.replace("\\", "")):
+        return "SRAM clock gate enables"
     if "/" not in pin:
         base = re.sub(r"\[\d+\]$", "", pin.replace("\\", ""))
         return f"{ports[base]} {base}" if base in ports else f"port {base}"
