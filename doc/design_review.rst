@@ -196,3 +196,44 @@ The ids are this review's own.
      - medium
      - Not changed in the layout: the statement of the drop-in is the views' insertion, which is met. The integration notes give the pin's capacitance and both measures, so that the die times its ``clk`` paths to the block with the new models before it keeps its tree.
      - ``make insertion-report`` on release run r19's layout, given in the integration notes' release 1.3 section; no die-level run
+
+Power recovery change review
+----------------------------
+
+The plan of the power recovery at 1.1 GHz (release 1.4) was reviewed
+before the RTL changed. The ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Idle macro cycles taken as frame cycles 96 to 99 for every macro. Slots 92 to 95 write back their state and read their code words at edges 95 to 98, so a gate or an input hold built on that rule loses ray 95's update to the write bank in an even frame, and rays 92 to 95 render wrong samples every frame.
+     - high
+     - Each SRAM's gate is enabled by the macro's own registered ``ce_in`` and nothing else, so a macro is clocked in exactly its access cycles. No input is held.
+     - ``make macro-clocks`` in CI: every run of the locked bench with a monitor on each macro, clock edges against ``ce_in`` cycle by cycle; it fails on the sign-off fault ``state_gate_closed`` (write-bank macro's gate closed in frame cycles 96 to 99), under which the locked bench fails too (11 of 12 runs)
+   * - P2
+     - Release 1.3's power read as 95.0 mW by adding the leakage to the groups, which would set the saving at 9.1 mW.
+     - checked, no fault
+     - The leakage lies inside the groups, which add up to 93.77 mW, so the saving to find is 7.9 mW.
+     - the power table of run r19 (``make power-table``): groups and leakage separately
+   * - P3
+     - The views' clock pins account for 26.6 mW of the macros' 48.87 mW, and the rest cannot come from input toggles at 0.013 pJ each, so the SRAM lever was overstated and the input lever is empty at full load.
+     - medium
+     - The rest is the specification's fixed SRAM power (20.90 mW for the nine), which the power check adds whatever the macros do, and 1.16 mW of leakage. The plan counts 3.6 mW from the SRAM levers and finds the remainder in named register groups. Inputs are not held.
+     - the power tables of runs r19 and r20 by component, unit, macro pin class and register group (runs/r20-power-recovery.rst)
+   * - P4
+     - An SRAM gate samples its enable one gate delay before the macro's clock pin, so the enable has less time than the address.
+     - medium
+     - Each gate stands beside its macro, and its enable is the registered ``ce_in``. The SRAM gate enables are a path group of their own in ``make path-groups``.
+     - path groups of runs r20 (tree stage) and r21 (release layout)
+   * - P5
+     - A macro clock moved by a few picoseconds moves the macro inputs' hold at FF and the read path's setup at SS, so release 1.3's hold cells on macro inputs do not carry over.
+     - low
+     - The macro paths are timed and repaired again on the new tree, and their hold cells are counted by path class.
+     - hold cells by path class in the power tables of runs r19, r20 and r21

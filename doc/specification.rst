@@ -514,6 +514,55 @@ Power, clock and threshold voltage
 - The port registers' insertion is trimmed in the same stage to release 1.2's, which the die's tree is balanced to. The levels of each clock's tree above its first clock gate, flip-flop or SRAM are swapped a whole level at a time, from the port down, to RVT to delay the registers or to SLVT to advance them, and a level is kept only if it brings the worse of the two corners closer to its target. The targets are release 1.2's figures in its views' clock reports (``clk`` 386.4 and 227.5 ps, ``pclk`` 124.9 and 74.8 ps at SS and FF), on their measure: at each corner, each port register's latency from the clock pin, midway between its early and late arrival, averaged. The stage's session loads both corners, so it reads each corner's arrivals from the timer's paths by corner, and it takes off the port's driving cell, which the views replace by its slew alone. On r18's layout the stage's figure and the views agreed within 0.2 ps for ``clk``. For ``pclk``, whose pin net is long, the stage also takes off that net's wire delay and reads 4.1 ps under the views. Run r18 trimmed to a different measure, the mean late arrival at SS and the mean early arrival at FF with the driving cell (release 1.2: 437.1 and 218.6 ps). That measure counts the derates and the driving cell's delay, which fell with the common trunk's light pin net, and the views of r18 read its ``clk`` port registers 14.2 ps (SS) and 13.0 ps (FF) later than release 1.2's, outside the 10 ps that the die allows. An RVT level moves SS about three times as far as FF, so a tree whose SS and FF errors differ in sign cannot be brought to zero at both, and the trim stops at the best balance of the two.
 - Every path gets hold repair with 5 ps of margin, and the paths from the inputs with 27 ps (22 ps more), in the tree and global-route stages, with no hold cell put on an input path with less than 30 ps of setup slack. An input path's hold counts from the registers' mean clock arrival to its own register's arrival. The global routes overestimated net capacitance by 43% against extraction of release 1.2's layout (and counted each pin's M2 stub on top of its route), so the clock arrived 47.5 ps later there than at sign-off and hold cells were sized for delays the layout does not have. The global-route stage therefore uses per-layer RC fitted to that extraction, after which sign-off read input hold at most 26.7 ps worse than the global routes (49.5 ps before). Such a path often holds only its port buffer, which is dont_touch, so the ECO stage has no cell to swap on it.
 
+Power at 1.1 GHz
+----------------
+
+The die was budgeted for release 1.2's power, so the 1.1 GHz grade must
+draw at most 85.9 mW at TT on the locked workload, in its power window
+(frames 103 to 280) at the signed-off period of 909 ps, as the sign-off
+power check reports it (``power_mw``). The cell count and cell area stay
+at or below release 1.3's (58,690 cells, 8,365.2 um2). Release 1.3 draws
+93.77 mW. Of that, 20.90 mW is the specification's fixed SRAM power
+(3.3, 2.2 and 1.65 mW per macro), which the check adds to every macro
+whatever it does, so the savings come from the other 72.87 mW. Every
+SRAM was clocked in every cycle, and its clock pin draws 2.69 pJ a cycle
+in the views, 26.6 mW for the nine. The views give the macros' other
+inputs 0.013 pJ a transition, and the check counts almost none of it
+(``make power-table``).
+
+The savings, largest first:
+
+- Each SRAM is clocked only when its ``ce_in`` is high (see Test and clock
+  gating). Each code macro is read only when the window needs its word
+  (see Code table). On the workload the odd-word macro is read in 6.4
+  cycles a frame and the even-word macro in 96, and the other seven macros
+  in 96 to 96.5, against 99.9 before.
+- Registers that are read once a frame are clocked only then: each lane's
+  output stages (edges 11 to 13, 150 flip-flops a lane, 2.3 mW in release
+  1.3) and its 48 output shift copies (0.5 mW). These stages followed the
+  accumulator every cycle, although only the frame's last sum reaches the
+  port register.
+- Registers that hold once their work is done are clocked only while it
+  lasts: the code generator after the table is complete (0.37 mW) and the
+  stream's written flags, by group of eight rays, only at a swap or a
+  record write (0.26 mW).
+
+Downsizing cells with setup slack beyond a guard band of 100 ps at SS was
+tried on release 1.3's routed layout with the sign-off's activity and
+parasitics: 5,626 cells went to a smaller drive of their family, the power
+fell by 0.13 mW and the worst setup slack by 4.2 ps, through the loads and
+slews of the cells beside them. The flow does not use it. Holding idle
+macro inputs and broadcast buses was not done, because at full load the
+buses idle in 4 cycles of 100 and the unread code macro's address is
+worth about 0.05 mW.
+
+The SRAM gates are ICGx8DC in the layout, where the wrappers instantiate
+ICGx2, because the macro clock pin is 25 fF and ICGx2 would add 44 ps at
+SS to the macro's clock against the release 1.3 buffer. Each gate's
+enable is the registered ``ce_in`` and has the address's budget less the
+gate's delay and setup, which ``make path-groups`` lists as a group of its
+own.
+
 RTL freeze
 ----------
 

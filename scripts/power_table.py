@@ -95,6 +95,7 @@ def main():
     arguments.add_argument("--limits", default="signoff/mpr_1g1.limits.toml")
     arguments.add_argument("--period-ns", type=float, default=0.909)
     arguments.add_argument("--output", required=True)
+    arguments.add_argument("--title", default="Power table")
     options = arguments.parse_args()
 
     try:
@@ -124,10 +125,14 @@ def main():
 
     clock_rate = 2.0 / (options.period_ns * 1e-9)
     frame_s = FRAME_CYCLES * options.period_ns * 1e-9
-    lines = []
+    lines = [options.title, "=" * len(options.title), "",
+             "Written by ``scripts/power_table.py`` (``make power-table``) from the sign-off run's power and",
+             "activity reports and the layout that it judged. Power is at TT on the workload's window; the",
+             "SRAM figures rest on typical-only views and are estimates.", ""]
 
     def table(title, header, rows):
         lines.append(title)
+        lines.append("-" * len(title))
         lines.append("")
         lines.append(".. list-table::")
         lines.append("   :header-rows: 1")

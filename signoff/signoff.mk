@@ -82,6 +82,19 @@ SIGNOFF_FINGERPRINT = runs/release_1_1.fingerprint
 own-dropin: $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).def
 	$(PYTHON) scripts/layout_fingerprint.py check-def $(SIGNOFF_FINGERPRINT) $< DIEAREA PINS
 
+# POWER TABLE
+# The sign-off run's power by component, unit, SRAM pin class, clock gate,
+# register group and hold-cell class, read from its power and activity
+# reports and the layout it judged.
+POWER_TABLE = $(SIGNOFF_OWN)/power_table.rst
+POWER_TABLE_TITLE ?= Power table
+
+.PHONY: power-table
+power-table:
+	mkdir -p $(SIGNOFF_OWN)/power_units
+	POWER_UNITS_ODB=$(SIGNOFF_OUT)/layout/final.odb POWER_UNITS_OUT=$(SIGNOFF_OWN)/power_units openroad -no_splash -threads 4 -exit flow/power_units.tcl
+	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT) --units $(SIGNOFF_OWN)/power_units --output $(POWER_TABLE) --title "$(POWER_TABLE_TITLE)"
+
 # RELEASE
 # The views with their read-back, the release bars on the judged layout
 # with nothing open.
