@@ -187,18 +187,28 @@ module mpr_lane (
   // OUTPUT SETTINGS
   // The frame's shift is taken with its slot 0 and holds until the frame's word has left.
   // Each half has one copy for its rounding and five for its shifter.
+  // The copies load only in the cycle after shift9_q takes a new shift.
+  logic [3:0]                  shift9_q;
   logic                        shift_clk;
   (* keep *) logic [11:0][3:0] shift10_q;
 
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n[1]) begin
+      shift9_q <= '0;
+    end else if (first_q[8]) begin
+      shift9_q <= frame_shift;
+    end
+  end
+
   mpr_icg u_shift_gate (
     .clk         (clk),
-    .enable      (first_q[8] | !reset_n[1]),
+    .enable      (first9_q[0] | !reset_n[1]),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 
   always_ff @(posedge shift_clk) begin
-    shift10_q <= {12{frame_shift}};
+    shift10_q <= {12{shift9_q}};
   end
 
   // OUTPUT STAGES
