@@ -13,7 +13,7 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_OWN = build/signoff/own
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
-OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew own-dropin
+OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew own-dropin own-power
 
 .PHONY: signoff own-checks release $(OWN_CHECKS)
 
@@ -94,6 +94,11 @@ power-table:
 	mkdir -p $(SIGNOFF_OWN)/power_units
 	POWER_UNITS_ODB=$(SIGNOFF_OUT)/layout/final.odb POWER_UNITS_OUT=$(SIGNOFF_OWN)/power_units openroad -no_splash -threads 4 -exit flow/power_units.tcl
 	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT) --units $(SIGNOFF_OWN)/power_units --output $(POWER_TABLE) --title "$(POWER_TABLE_TITLE)"
+
+# The specification's power target (at most 85.9 mW at TT on the
+# workload), on the sign-off run's own figure.
+own-power:
+	$(PYTHON) scripts/check_power.py $(SIGNOFF_OUT)/report.json
 
 # RELEASE
 # The views with their read-back, the release bars on the judged layout

@@ -87,6 +87,9 @@ macro-clocks:
 	$(PYTHON) tests/macro_clocks/check_macro_clocks.py
 
 check-tests: formal window-test macro-clocks
+	$(call expect_exit,check_power.py,power_report_met.json,0)
+	$(call expect_exit,check_power.py,power_report_over.json,1)
+	$(call expect_exit,check_power.py,power_report_truncated.json,2)
 	$(call expect_exit,check_fanout.py,fanout_merged_clone.v,1)
 	$(call expect_exit,check_fanout.py,fanout_cloned.v,0)
 	$(call expect_exit,check_fanout.py,netlist_unreadable.v,2)
