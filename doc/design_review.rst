@@ -226,14 +226,14 @@ before the RTL changed. The ids are this review's own.
      - The views' clock pins account for 26.6 mW of the macros' 48.87 mW, and the rest cannot come from input toggles at 0.013 pJ each, so the SRAM lever was overstated and the input lever is empty at full load.
      - medium
      - The rest is the specification's fixed SRAM power (20.90 mW for the nine), which the power check adds whatever the macros do, and 1.16 mW of leakage. The plan counts 3.6 mW from the SRAM levers and finds the remainder in named register groups. Inputs are not held.
-     - the power tables of runs r19 and r20 by component, unit, macro pin class and register group (runs/r20-power-recovery.rst)
+     - the power tables of runs r19, r20 and r22 by component, unit, macro pin class and register group (``runs/``), and run r20's record
    * - P4
      - An SRAM gate samples its enable one gate delay before the macro's clock pin, so the enable has less time than the address.
      - medium
      - Each gate stands beside its macro, and its enable is the registered ``ce_in``. The SRAM gate enables are a path group of their own in ``make path-groups``.
-     - path groups of runs r20 (tree stage) and r21 (release layout)
+     - the SRAM gate enables' group in the path groups of run r20's tree stage (+303 ps at the least) and of release run r22's layout (its record)
    * - P5
      - A macro clock moved by a few picoseconds moves the macro inputs' hold at FF and the read path's setup at SS, so release 1.3's hold cells on macro inputs do not carry over.
      - low
      - The macro paths are timed and repaired again on the new tree, and their hold cells are counted by path class.
-     - hold cells by path class in the power tables of runs r19, r20 and r21
+     - hold cells by path class in the power tables of runs r19, r20 and r22 (SRAM inputs 926, 897 and 988; 1,815, 1,819 and 1,731 in all)

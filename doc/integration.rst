@@ -491,6 +491,50 @@ Hold at FF stays at +3.0 ps at every point. The slew moves the registers'
 earliest clock from 358.9 to 371.4 ps at SS and from 219.9 to 228.2 ps at
 FF, not the skew.
 
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 is release 1.3 with less power: the same function cycle for
+cycle at the ports, ``clk`` at 909 ps, the same outline, pins and supply
+pins, and the port registers' clock insertion within 10 ps of release
+1.2's in the views. What changes for the die:
+
+- Power at TT on the workload run: 84.80 mW against release 1.3's 93.77 mW, within the 85.9 mW that the die was budgeted for with release 1.2 (estimates, since the SRAM views are typical only). Of it, 20.90 mW is the specification's fixed SRAM power, which the power check adds to each macro whatever it does. The IR analysis keeps the SRAM powers scaled by 1.1 (3.3, 2.2 and 1.65 mW), which now overstate what the gated macros draw.
+- Each SRAM's clock passes a clock gate (ICGx8DC) beside the macro, opened by the macro's registered ``ce_in``, so a macro sees clock edges only in its access cycles. In ``shift`` the test enable opens every SRAM gate, as release 1.3 clocked the macros in every cycle. More registers sit behind clock gates: each lane's output stages and shift copies, the code generator once the table is complete, and the stream's written flags.
+- The cells were placed, clocked and routed anew, so the GDS, netlist, SPEF and both Liberty models are new. The outline and pins equal release 1.1's (``own-dropin``), and the SDC files hold the same budgets.
+- Clock insertion of release 1.4 (``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt`` of run r22, on the views' measure) against release 1.2's:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, corner
+       - Registers
+       - Min, mean, max (ps)
+       - Release 1.2's mean (ps)
+       - Difference (ps)
+     * - ``clk`` SS
+       - 685 port registers (8,892 in all)
+       - 377.7, 388.2, 398.0
+       - 386.4
+       - +1.8
+     * - ``clk`` FF
+       - 685 port registers
+       - 223.6, 227.5, 236.0
+       - 227.5
+       - +0.0
+     * - ``pclk`` SS
+       - 50 port registers (122 in all)
+       - 111.0, 118.7, 137.0
+       - 124.9
+       - -6.2
+     * - ``pclk`` FF
+       - 50 port registers
+       - 63.8, 68.2, 78.6
+       - 74.8
+       - -6.6
+
+- The SRAM clock pins arrive 400.3 to 409.6 ps after the ``clk`` pin at SS and 231.8 to 245.8 ps at FF (r19: 380.1 to 399.3 and 234.5 to 249.5 ps). Against the registers' mean arrival they stand where release 1.3 had them within 8 ps. The ``clk`` pin still drives one BUFx12, as in release 1.3 (design review S5).
+
 Hand-off views
 --------------
 

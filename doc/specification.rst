@@ -390,6 +390,13 @@ The inputs stand between: ``prm_data`` to the stream's beat registers
 +27.8 ps (301 endpoints), ``prm_valid`` to the beat clock gates +37.9 ps.
 The run's record has every group with an example path.
 
+On release 1.4's layout (run r22, the same measure) the edges stand in
+another order, with the same stages: sequencer 2 to lane 3 (``1540 x D``
+into the lane's offset) is the worst at +1.1 ps, ``prm_data`` into the
+beat registers +4.3 ps, the multiply 8 to 9 +22.9 ps and the accumulate
+to round 10 to 11 +40.1 ps. The SRAM clock gates' enables have +210.9 ps
+at the least. Run r22's record lists the groups.
+
 Configuration and crossings
 ---------------------------
 
@@ -530,13 +537,13 @@ in the views, 26.6 mW for the nine. The views give the macros' other
 inputs 0.013 pJ a transition, and the check counts almost none of it
 (``make power-table``).
 
-The savings, largest first:
+Release 1.4 (run r22) draws 84.80 mW. The savings, largest first:
 
 - Each SRAM is clocked only when its ``ce_in`` is high (see Test and clock
   gating). Each code macro is read only when the window needs its word
   (see Code table). On the workload the odd-word macro is read in 6.4
   cycles a frame and the even-word macro in 96, and the other seven macros
-  in 96 to 96.5, against 99.9 before.
+  in 96 to 96.5, against 99.9 clocked cycles before (run r22).
 - Registers that are read once a frame are clocked only then: each lane's
   output stages (edges 11 to 13, 150 flip-flops a lane, 2.3 mW in release
   1.3) and its 48 output shift copies (0.5 mW). These stages followed the

@@ -27,6 +27,10 @@ INSERTED = re.compile(
     r"|^(clkload|hold|place|input|output|wire|load_slew|rebuffer|split|max_cap|max_length|clone|fanout)\d+$"
 )
 
+# The SRAM wrappers' own cells (their clock gates and tie cells) are drawn
+# with the clock buffers.
+WRAPPER = re.compile(r"^u_render/u_(prm\d|state_[ab]_(lo|hi)|code_(even|odd))/(?!u_macro$)")
+
 # Memory macros by instance path, with the label drawn on each
 MEMORIES = [
     ("parameter", r"^u_render/u_prm(\d)/", "parameter {0}"),
@@ -77,7 +81,7 @@ def dump(database_path, json_path):
             unplaced.append(name)
             continue
         leaf = re.split(r"(?<!\\)/", name)[-1]
-        if INSERTED.search(leaf):
+        if INSERTED.search(leaf) or WRAPPER.search(path):
             shapes["cells"][BUFFERS[0]].append(box(instance.getBBox()))
             continue
         unit = next((unit for unit, pattern, _ in UNITS if re.search(pattern, path)), None)

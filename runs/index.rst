@@ -199,6 +199,36 @@ those views are typical only.
      - 0
      - 58,690
      - 8,365
+   * - r20 power recovery, first run
+     - a388676
+     - routed; ECO stage stopped (signal 11); power check alone on the routed layout: 84.94 mW
+     - +12.2 (flow extraction, ``scan_en`` low)
+     -
+     - -1.7 (flow, before the ECO stage)
+     - 0
+     - 0
+     -
+     -
+   * - r21 release attempt
+     - 6f5cb94
+     - detailed routing, stopped by hand (fanout 97 in the netlist)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - r22 release 1.4
+     - cc99f50
+     - sign-off, views, ``--release``, DRC seeds; released; 84.80 mW
+     - +1.1 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 58,666
+     - 8,370
    * - r19 release 1.3
      - af20a1e
      - sign-off, views, ``--release``, DRC seeds; released
@@ -234,7 +264,13 @@ Records
    r17-fanout-rtl
    r18-release-attempt
    r19-release-1-3
+   r19-power-table
+   r20-power-recovery
+   r20-power-table
+   r21-first-release-attempt
+   r22-release-1-4
+   r22-power-table
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r19 (release
-1.3).
+recorded (``make signoff SIGNOFF_ARGS=--record``), from run r22 (release
+1.4).

@@ -16,16 +16,16 @@ mpr,timed_endpoints,36710
 mpr,wire_length_um,250904
 mpr_1g1,bench_frame_cycles,100
 mpr_1g1,bench_latency_cycles,14
-mpr_1g1,cell_area_um2,8365.2
+mpr_1g1,cell_area_um2,8370.23
 mpr_1g1,core_area_um2,26409.2
 mpr_1g1,die_area_um2,27851.8
 mpr_1g1,excepted_endpoints,236
 mpr_1g1,exceptions,10
-mpr_1g1,hold_slack_ns,0.003036
+mpr_1g1,hold_slack_ns,0.003082
 mpr_1g1,max_delays_ns,0.909
 mpr_1g1,period_ns,0.909
-mpr_1g1,power_mw,93.7683
-mpr_1g1,setup_slack_ns,0.016249
-mpr_1g1,synth_cells,56153
-mpr_1g1,timed_endpoints,38418
-mpr_1g1,wire_length_um,251890
+mpr_1g1,power_mw,84.8006
+mpr_1g1,setup_slack_ns,0.001116
+mpr_1g1,synth_cells,55981
+mpr_1g1,timed_endpoints,38466
+mpr_1g1,wire_length_um,256586
