@@ -113,7 +113,7 @@ Sign-off and own scripts
      - all pass: fanout, Vt, floorplan, latency 14, scan shift, four-state RTL and netlist, clock tree, port wires, clock-edge sweep (hold +3.1 ps at FF for 0 to 60 ps), drop-in
      - all pass
    * - DRC draws
-     - @SEEDS@
+     - sign-off draw and seeds 1 to 4 pass
      - sign-off draw and seeds 1 to 4 pass
 
 SRAM clock pins

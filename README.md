@@ -53,7 +53,7 @@ frozen, antenna, rebuilt, levels, record and lock not applicable, the
 last because that clone had no locked limits beside it), with every own
 script passing, in 1 h 20 min. On the same build, `make release` read its
 views back (pass) and `signoff run --release` gave SIGNOFF PASS (30 checks passed, the record and the locked limits compared, nothing open); `make
-drc-seeds` ran seeds 1 to 4, each with its own `--out`: @SEEDS@. Commits
+drc-seeds` ran seeds 1 to 4, each with its own `--out`: all four pass (0 violations beyond the stock classes). Commits
 after cc99f50 change only documents, run records, `runs/signoff.csv`, a
 report target and an own check that no stage reads (`make power-table`,
 and `own-power`, the power target on the sign-off's own figure, which
@@ -89,7 +89,7 @@ release 1.3.
 | Register fanout | at most 32 loads | 28 | 28 | met |
 | Four-state run after reset | no control output unknown | RTL and routed netlist pass | pass | met |
 | Scan | full scan, about 1,000 flip-flops a chain | 10 chains (122 on `pclk`, 988 on each `clk` chain), shift simulated through all | 122, 987 to 988 | met |
-| DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off draw@SEEDSHORT@; lvs passes | drc in five draws | met |
+| DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off draw and seeds 1 to 4; lvs passes | drc in five draws | met |
 | Mutants, coverage | survivors answered | 27 of 30 and 18 of 20 caught (survivors listed below), 100% of 1,260 lines and 983 branches | 29 of 30, 20 of 20 | bars met, survivors listed |
 | Sign-off | `signoff` PASS with `--release`, nothing open, and every own script | SIGNOFF PASS (`signoff/mpr_1g1.toml`, record and `--release`); every own script passes | PASS | met |
 | Hand-off views | built and read back by `make views` | built; the read-back passes, 1,848 port checks within 2.0 ps | within 1.7 ps | met |
