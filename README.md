@@ -106,7 +106,7 @@ table. The power tables of r19, r20 and r22 (`make power-table`) are in
 ## Status
 
 Closed: release 1.4, as above, with the power at 84.80 mW. `signoff/pending`
-is empty. Two targets of the issue are missed and listed, and the runs of
+is empty. Two targets of release 1.4 are missed and listed, and the runs of
 the power recovery are recorded in `runs/`:
 
 - r20 (a388676): the RTL levers on the 1.3 flow. 84.94 mW on its routed layout before the ECO stage, but the SRAM gates (ICGx2) were hung two to four tree levels up, every group arrived about 20 ps later on the global routes, and the ECO stage stopped with signal 11 while repairing `scan_en` into the clock gates' test enables, a path that `func` does not time.
