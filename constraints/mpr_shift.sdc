@@ -2,6 +2,15 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
+# The crossings' bound is the func period of clk, 909 ps in the tall
+# outline's grade. A build of the wide outline sets mpr_clock_period first
+# (constraints/mpr_wide.sdc in sign-off, MPR_CLOCK_PERIOD in the flow).
+if {![info exists ::mpr_clock_period]} {
+  set ::mpr_clock_period 909
+  if {[info exists ::env(MPR_CLOCK_PERIOD)]} {
+    set ::mpr_clock_period $::env(MPR_CLOCK_PERIOD)
+  }
+}
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -89,10 +98,10 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[0]}]
 # within one core period to stay ahead of the toggle.
 
 # clk to pclk data within one core period, whatever the clock latencies
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $::mpr_clock_period
 
 # pclk to clk data within one core period, whatever the clock latencies
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $::mpr_clock_period
 
 # no hold relation between the asynchronous clocks, clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -37,12 +37,17 @@ foreach iterm [[$block findNet clk] getITerms] {
 puts "clock_trunk: [join $moved {, }] moved onto [$trunk_end getName]"
 
 # TRUNK DELAY
-# The die balances its own tree to the block's clk pin with release 1.2's
-# insertion, so the delay that the shared trunk takes out of the branches
-# is put back at its top, where every path shares it. The target is the
-# tree stage's mean register arrival of release 1.2's tree on the grade's
-# placement (run r14), 422.7 ps on these estimates.
-set ::trunk_target 422.7       ;# ps
+# The tall outline's die balances its own tree to the block's clk pin with
+# release 1.2's insertion, so the delay that the shared trunk takes out of
+# the branches is put back at its top, where every path shares it. Its
+# target is the tree stage's mean register arrival of release 1.2's tree on
+# the grade's placement (run r14), 422.7 ps on these estimates. The wide
+# outline has no such target (null): its die balances to this block's own
+# insertion.
+package require json
+set handle [open $::env(MPR_OUTLINE)]
+set ::trunk_target [dict get [json::json2dict [read $handle]] clock_trunk_target_ps]
+close $handle
 set ::trunk_cell BUFx12_ASAP7_75t_L
 
 proc ::clock_mean_arrival {} {
@@ -63,6 +68,10 @@ proc ::clock_mean_arrival {} {
 }
 
 proc ::trunk_pad {after} {
+  if {$::trunk_target eq "null"} {
+    puts "clock_trunk: no trunk delay target for this outline"
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set_case_analysis 0 [get_ports scan_en]

@@ -148,7 +148,7 @@ proc ::worst_slack {kind} {
 }
 
 # Setup is judged and repaired as func signs it off, with scan_en held
-# low: with scan_en free, the 909 ps clock also times scan_en into the
+# low: with scan_en free, the core clock also times scan_en into the
 # clock gates' test enables, which only shift mode uses (at 10 ns). Hold is
 # judged with scan_en free, which covers the shift paths too.
 proc ::eco_violations {label} {
@@ -223,14 +223,19 @@ for {} {$round < $swap_rounds} {incr round} {
 ::balance_report "eco, after $clock_swaps clock cell swaps in $round rounds" $clock_groups
 
 # PORT REGISTER INSERTION BY SWAPS
-# Targets: release 1.2's port registers in its views' clock reports, at SS
-# and FF (integration notes, Clocks), on the same measure.
-set trunk_targets {
-  clk  386.4 227.5
-  pclk 124.9 74.8
+# The tall outline's targets are release 1.2's port registers in its views'
+# clock reports, at SS and FF (integration notes, Clocks), on the same
+# measure. The wide outline has none (null) and keeps its own insertion.
+package require json
+set handle [open $::env(MPR_OUTLINE)]
+set trunk_targets [dict get [json::json2dict [read $handle]] insertion_targets_ps]
+close $handle
+if {$trunk_targets eq "null"} {
+  puts "eco: no port register insertion targets for this outline"
+  set trunk_targets {}
 }
-foreach {clock slow fast} $trunk_targets {
-  ::trunk_trim $clock $slow $fast
+foreach {clock targets} $trunk_targets {
+  ::trunk_trim $clock {*}$targets
 }
 unset_case_analysis [get_ports scan_en]
 # the port budgets again, from the new mean arrival

@@ -1,5 +1,7 @@
 import bisect
+import json
 import math
+import os
 import re
 import sys
 
@@ -36,8 +38,6 @@ SPARE_GROUP = [
     ("xor", "XOR2x2_ASAP7_75t_L"),
     ("ao22", "AO22x1_ASAP7_75t_L"),
 ]
-GRID_COLUMNS = 6
-GRID_ROWS = 8
 SPARE_REACH = 30.0            # um, from any row site to the nearest group
 COVERAGE_STEP = 1.08          # um between sampled sites
 
@@ -191,14 +191,16 @@ def plan(snapshot, plan_path):
         lines.append(f"::port_buffer {{{name}}} {direction}_buffer_{flat_name(name)} {PORT_BUFFER} {cell_x} {cell_y} {orientation}")
     print(f"fixed_cells: {len(ports)} port buffers placed, farthest {farthest[0]:.1f} um from its pin ({farthest[1]})")
 
-    # spare groups on a regular grid, none over a macro
+    # spare groups on the outline's regular grid, none over a macro
+    with open(os.environ["MPR_OUTLINE"]) as handle:
+        grid = json.load(handle)["spare_grid"]
     core = block.getCoreArea()
-    pitch_x = (core.xMax() - core.xMin()) / GRID_COLUMNS
-    pitch_y = (core.yMax() - core.yMin()) / GRID_ROWS
+    pitch_x = (core.xMax() - core.xMin()) / grid["columns"]
+    pitch_y = (core.yMax() - core.yMin()) / grid["rows"]
     macros = macro_boxes(block)
     anchors = []
-    for row in range(GRID_ROWS):
-        for column in range(GRID_COLUMNS):
+    for row in range(grid["rows"]):
+        for column in range(grid["columns"]):
             x = core.xMin() + (column + 0.5) * pitch_x
             y = core.yMax() - (row + 0.5) * pitch_y
             if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros):

@@ -75,6 +75,44 @@ proc ::spare_group {group members} {
   }
 }
 
+# TAPS IN THE HOLD-BUFFER ROOM
+# The tap grid can put a tap inside a macro's hold-buffer room, which the
+# detailed placer takes as outside the rows (DPL-0033). Such a tap is
+# removed only where the row's end cap, itself a tap, stands within 2 um
+# and keeps the row's tap spacing.
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    lappend taps $inst
+  }
+}
+set removed 0
+foreach blockage [$block getBlockages] {
+  set room [$blockage getBBox]
+  foreach tap $taps {
+    set box [$tap getBBox]
+    if {[$box xMax] <= [$room xMin] || [$box xMin] >= [$room xMax] || [$box yMax] <= [$room yMin] || [$box yMin] >= [$room yMax]} {
+      continue
+    }
+    set covered 0
+    foreach other $taps {
+      set other_box [$other getBBox]
+      if {$other ne $tap && [$other_box yMin] == [$box yMin] && abs([$other_box xMin] - [$box xMin]) <= 2 * $dbu
+          && ([$other_box xMax] <= [$room xMin] || [$other_box xMin] >= [$room xMax])} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      error "fixed_cells: tap [$tap getName] lies in the hold-buffer room with no tap within 2 um"
+    }
+    odb::dbInst_destroy $tap
+    set taps [lsearch -all -inline -not -exact $taps $tap]
+    incr removed
+  }
+}
+puts "fixed_cells: $removed taps removed from the hold-buffer room"
+
 set snapshot $::env(OBJECTS_DIR)/fixed_cells_query.odb
 set plan $::env(OBJECTS_DIR)/fixed_cells_plan.tcl
 write_db $snapshot

@@ -1,3 +1,4 @@
+import json
 import math
 import os
 import re
@@ -5,21 +6,15 @@ import sys
 
 import odb
 
-CORE_MARGIN = 2.16            # die edge to core edge, um
 GRID_X = 0.432                # sites (0.054) and M5 tracks (0.048)
 GRID_Y = 2.16                 # eight rows (0.27) and M4 tracks (0.048)
 MACRO_Y_GRID = 0.048          # M4 track pitch, so macro pins land on track
-CHANNEL = 20.0                # column A to column B, for the record buffer and sequencer
-BACK_TO_BACK = 2.16           # column B to column C, pin-free edges, no rows between
 HOLD_ROOM = 3.24              # placement blockage at macro pin edges, kept for hold buffers
 EDGE_CLEARANCE = 14.0         # a macro is flush with a core edge or this far from it
-STACK_GAP = 0.96              # between the macros stacked in column B
+STACK_GAP = 0.96              # between stacked macros
 
 PIN_LENGTH = 0.2
 PIN_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
-WEST_LAYER = "M6"
-EAST_LAYER = "M4"
-NORTH_LAYER = "M5"
 
 
 def natural_key(name):
@@ -50,27 +45,37 @@ def area_um2(block, instances):
 
 
 # OUTLINE
-# Frozen with the RTL: the core held the first full pass's netlist at 54%
-# utilisation, 1.40 times as tall as wide. A netlist change no longer moves it.
-DIE = (0.0, 0.0, 141.696, 196.560)
-CORE = (CORE_MARGIN, CORE_MARGIN, 139.536, 194.400)
+# Each outline's die, macro columns, pin edges and later settings stand in
+# flow/outlines/NAME.json, which MPR_OUTLINE names. The outline is frozen with
+# the RTL: a netlist change no longer moves it.
+def load_outline():
+    path = os.environ.get("MPR_OUTLINE")
+    if not path:
+        sys.exit("floorplan: MPR_OUTLINE names no outline file")
+    with open(path) as handle:
+        settings = json.load(handle)
+    die = tuple(settings["die"])
+    margin = settings["core_margin"]
+    core = (die[0] + margin, die[1] + margin, round(die[2] - margin, 3), round(die[3] - margin, 3))
+    return settings, die, core
 
 
 def outline(synth_db, outline_path):
+    settings, die, core = load_outline()
     database, block = load_block(synth_db)
     instances = list(block.getInsts())
     macros = [instance for instance in instances if instance.getMaster().isBlock()]
     cells = [instance for instance in instances if not instance.getMaster().isBlock()]
     macro_area = area_um2(block, macros)
     cell_area = area_um2(block, cells)
-    width = CORE[2] - CORE[0]
-    height = CORE[3] - CORE[1]
+    width = core[2] - core[0]
+    height = core[3] - core[1]
     print(f"floorplan: {len(cells)} cells of {cell_area:.0f} um2 and {len(macros)} macros of "
           f"{macro_area:.0f} um2 fill {100 * (macro_area + cell_area) / (width * height):.1f}% of the "
-          f"{width:.3f} x {height:.3f} um core (aspect {height / width:.3f})")
+          f"{width:.3f} x {height:.3f} um core (aspect {height / width:.3f}, {settings['name']} outline)")
     with open(outline_path, "w") as handle:
-        handle.write(" ".join(f"{value:.3f}" for value in DIE) + "\n")
-        handle.write(" ".join(f"{value:.3f}" for value in CORE) + "\n")
+        handle.write(" ".join(f"{value:.3f}" for value in die) + "\n")
+        handle.write(" ".join(f"{value:.3f}" for value in core) + "\n")
 
 
 # PLAN
@@ -110,47 +115,54 @@ def find_macros(block):
     unknown = sorted(set(groups) - set(expected))
     if found != expected or unknown:
         sys.exit(f"floorplan: expected macros {expected}, found {found} and {unknown}")
-    return groups["fakeram_256x128"], groups["fakeram7_128x64"], groups["fakeram_256x64"]
+    return {"parameter": groups["fakeram_256x128"], "state": groups["fakeram7_128x64"], "code": groups["fakeram_256x64"]}
 
 
-def place_macros(plan, core, parameter, state, code):
+# A column's macros are named by role and index ("state 2"). Its pins face
+# east (mirrored, MY) or west (R0), and it stands at an offset from the west
+# core edge or at a gap east of the column before it. Its macros stack from
+# the top edge, stand at both ends, or sit either side of the core's middle.
+def place_macros(plan, core, settings, macros):
     x0, y0, x1, y1 = core
     dbu = plan.dbu
-    width, tall = macro_size(parameter[0], dbu)
-    _, short = macro_size(state[0], dbu)
-    _, code_height = macro_size(code[0], dbu)
     placed = []
+    column_x = None
+    for column in settings["columns"]:
+        stack = [macros[role][int(index)] for role, index in (name.split() for name in column["macros"])]
+        width, _ = macro_size(stack[0], dbu)
+        heights = [macro_size(instance, dbu)[1] for instance in stack]
+        orientation = "MY" if column["pins"] == "east" else "R0"
+        if "offset" in column:
+            column_x = x0 + snap_up(column["offset"], GRID_X)
+        else:
+            column_x = previous_right + column["gap"]
+        previous_right = column_x + width
 
-    # column A: parameter macros 0 and 1, flush west, pins east
-    column_a = x0
-    placed.append((parameter[0], column_a, y1 - tall, "MY"))
-    placed.append((parameter[1], column_a, y0, "MY"))
-
-    # column B: parameter macro 2 and the state macros, pins west
-    column_b = column_a + width + CHANNEL
-    stack = [parameter[2]] + state
-    heights = [tall] + [short] * len(state)
-    spare = (y1 - y0) - sum(heights)
-    if spare < 0:
-        sys.exit(f"floorplan: column B needs {sum(heights):.2f} um of core height, the core has {y1 - y0:.2f}")
-    gaps = [STACK_GAP] * (len(stack) - 1)
-    if spare - sum(gaps) < EDGE_CLEARANCE:
-        share = snap_down(spare / len(gaps), MACRO_Y_GRID)
-        gaps = [share] * len(gaps)
-        gaps[0] += spare - sum(gaps)
-    top = y1
-    for instance, height, gap in zip(stack, heights, [0.0] + gaps):
-        top -= gap
-        placed.append((instance, column_b, top - height, "R0"))
-        top -= height
-
-    # column C: code macros, pins east toward the lanes, apart by the stack
-    # gap, since a read pin at the edge of one abutting the other breaks M4
-    # spacing to the other's obstruction
-    column_c = column_b + width + BACK_TO_BACK
-    middle = snap_down((y0 + y1) / 2, MACRO_Y_GRID)
-    placed.append((code[0], column_c, middle + STACK_GAP / 2, "MY"))
-    placed.append((code[1], column_c, middle - STACK_GAP / 2 - code_height, "MY"))
+        if column["stack"] == "ends":
+            placed.append((stack[0], column_x, y1 - heights[0], orientation))
+            placed.append((stack[-1], column_x, y0, orientation))
+        elif column["stack"] == "middle":
+            # apart by the stack gap, since a read pin at the edge of one
+            # abutting the other breaks M4 spacing to the other's obstruction
+            middle = snap_down((y0 + y1) / 2, MACRO_Y_GRID)
+            placed.append((stack[0], column_x, middle + STACK_GAP / 2, orientation))
+            placed.append((stack[1], column_x, middle - STACK_GAP / 2 - heights[1], orientation))
+        else:
+            spare = (y1 - y0) - sum(heights)
+            if spare < 0:
+                sys.exit(f"floorplan: column {column['name']} needs {sum(heights):.2f} um of core height, the core has {y1 - y0:.2f}")
+            gaps = [STACK_GAP] * (len(stack) - 1)
+            if gaps and spare - sum(gaps) < EDGE_CLEARANCE and column.get("fill", True):
+                share = snap_down(spare / len(gaps), MACRO_Y_GRID)
+                gaps = [share] * len(gaps)
+                gaps[0] += spare - sum(gaps)
+            top = y1
+            for instance, height, gap in zip(stack, heights, [0.0] + gaps):
+                top -= gap
+                placed.append((instance, column_x, top - height, orientation))
+                top -= height
+        if previous_right > x1:
+            sys.exit(f"floorplan: column {column['name']} ends at {previous_right:.2f} um, beyond the core's {x1:.2f}")
 
     plan.add("# MACROS")
     for instance, x, y, orientation in placed:
@@ -175,6 +187,7 @@ def place_macros(plan, core, parameter, state, code):
             left, right = x - HOLD_ROOM, row_end - endcap
         plan.add(f"create_blockage -region {{{left:.3f} {y:.3f} {right:.3f} {y + macro_height:.3f}}}")
     plan.add()
+    return placed
 
 
 def tracks(block, layer_name, horizontal):
@@ -186,7 +199,7 @@ def tracks(block, layer_name, horizontal):
     return [value / dbu for value in grid.getGridX()]
 
 
-def spread(positions, low, high, count):
+def spread_over(positions, low, high, count):
     usable = [value for value in positions if low <= value <= high]
     if len(usable) < count:
         sys.exit(f"floorplan: {count} pins do not fit between {low:.2f} and {high:.2f} um")
@@ -200,71 +213,106 @@ def bus(block, pattern):
     return sorted(names, key=natural_key)
 
 
-def place_pins(plan, block, core):
+# Each entry of the outline's pins puts a list of ports on one edge, in the
+# order of its patterns (each sorted by bit), spread over tracks between two
+# bounds, each measured from the start or the end of the core's side, or
+# around the side's centre. Lanes take a slot each along the edge, and
+# "first" says whether the first port takes the high or the low end. An
+# edge span may leave out the macros that stand flush with that edge, so
+# that every pin has a row within reach.
+def place_pins(plan, block, core, settings, placed):
     x0, y0, x1, y1 = core
     die = block.getDieArea()
-    die_x0, die_x1, die_y1 = plan.um(die.xMin()), plan.um(die.xMax()), plan.um(die.yMax())
-    placed = {}
+    die_box = {"west": plan.um(die.xMin()), "east": plan.um(die.xMax()),
+               "south": plan.um(die.yMin()), "north": plan.um(die.yMax())}
+    done = {}
 
-    def pin(name, layer, x, y, horizontal):
+    def pin(name, layer, edge, position):
+        horizontal = edge in ("west", "east")
         width = PIN_WIDTH[layer]
         size = f"{PIN_LENGTH} {width}" if horizontal else f"{width} {PIN_LENGTH}"
+        x, y = (die_box[edge], position) if horizontal else (position, die_box[edge])
         plan.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                  f"-pin_size {{{size}}} -force_to_die_boundary")
-        placed[name] = layer
+        done[name] = layer
+
+    def free_tracks(edge, layer, low, high):
+        horizontal = edge in ("west", "east")
+        positions = tracks(block, layer, horizontal)
+        keep_out = []
+        for instance, x, y, _ in placed:
+            width, height = macro_size(instance, plan.dbu)
+            flush = {"north": abs(y + height - y1) < 0.01, "south": abs(y - y0) < 0.01,
+                     "west": abs(x - x0) < 0.01, "east": abs(x + width - x1) < 0.01}[edge]
+            if flush:
+                halo = float(os.environ["MACRO_ROWS_HALO_X"])
+                keep_out.append((y - halo, y + height + halo) if horizontal else (x - halo, x + width + halo))
+        return [value for value in positions if low <= value <= high
+                and not any(left <= value <= right for left, right in keep_out)]
 
     plan.add("# PINS")
+    for entry in settings["pins"]:
+        edge, layer = entry["edge"], entry["layer"]
+        start, end = (y0, y1) if edge in ("west", "east") else (x0, x1)
+        length = end - start
+        avoid = entry.get("avoid_flush_macros", False)
 
-    # west: parameter stream on M6, over column A
-    west = bus(block, r"prm_data\[\d+\]")
-    middle = len(west) // 2
-    west = west[:middle] + bus(block, r"prm_(valid|last|epoch|ready)") + west[middle:]
-    height = y1 - y0
-    rows = spread(tracks(block, WEST_LAYER, True), y0 + 0.2 * height, y1 - 0.2 * height, len(west))
-    for name, y in zip(west, reversed(rows)):
-        pin(name, WEST_LAYER, die_x0, y, True)
+        if "lanes" in entry:
+            names = bus(block, rf"{entry['lanes']}\[\d+\]")
+            lanes = len(names) // entry["bits"]
+            slot = length / lanes
+            for lane in range(lanes):
+                if entry["first"] == "high":
+                    low, high = end - (lane + 1) * slot, end - lane * slot
+                else:
+                    low, high = start + lane * slot, start + (lane + 1) * slot
+                lane_names = [f"{entry['lanes']}[{entry['bits'] * lane + bit}]" for bit in range(entry["bits"])]
+                margin = entry["margin"] * (high - low)
+                positions = spread_over(free_tracks(edge, layer, low + margin, high - margin) if avoid
+                                        else tracks(block, layer, edge in ("west", "east")),
+                                        low + margin, high - margin, len(lane_names))
+                if entry["first"] == "high":
+                    positions = list(reversed(positions))
+                for name, position in zip(lane_names, positions):
+                    pin(name, layer, edge, position)
+            continue
 
-    # east: lane e's samples beside lane e's row, lane 0 north
-    east_tracks = tracks(block, EAST_LAYER, True)
-    lanes = len(bus(block, r"smp_data\[\d+\]")) // 32
-    row = height / lanes
-    for lane in range(lanes):
-        low, high = y1 - (lane + 1) * row, y1 - lane * row
-        names = [f"smp_data[{32 * lane + bit}]" for bit in range(32)]
-        rows = spread(east_tracks, low + 0.1 * (high - low), high - 0.1 * (high - low), len(names))
-        for name, y in zip(names, reversed(rows)):
-            pin(name, EAST_LAYER, die_x1, y, True)
-    centre = spread(east_tracks, (y0 + y1) / 2 - 0.5, (y0 + y1) / 2 + 0.5, 1)
-    pin("smp_valid", EAST_LAYER, die_x1, centre[0], True)
-
-    # north: APB west, clocks and resets in the middle, scan east
-    north_tracks = tracks(block, NORTH_LAYER, False)
-    width = x1 - x0
-    apb = (bus(block, r"apb_(psel|penable|pwrite|pready|pslverr)") + bus(block, r"apb_paddr\[\d+\]")
-           + ["pclk", "presetn"] + bus(block, r"apb_pwdata\[\d+\]") + bus(block, r"apb_prdata\[\d+\]"))
-    for name, x in zip(apb, spread(north_tracks, x0 + 0.05 * width, x0 + 0.45 * width, len(apb))):
-        pin(name, NORTH_LAYER, x, die_y1, False)
-    for name, x in zip(["rst_n", "clk"], spread(north_tracks, x0 + 0.5 * width - 1, x0 + 0.5 * width + 1, 2)):
-        pin(name, NORTH_LAYER, x, die_y1, False)
-    scan = ["scan_en"] + bus(block, r"scan_in\[\d+\]") + bus(block, r"scan_out\[\d+\]")
-    for name, x in zip(scan, spread(north_tracks, x0 + 0.6 * width, x0 + 0.9 * width, len(scan))):
-        pin(name, NORTH_LAYER, x, die_y1, False)
+        names = []
+        for pattern in entry["ports"]:
+            names += bus(block, pattern)
+        if "middle_ports" in entry:
+            middle = len(names) // 2
+            inserted = []
+            for pattern in entry["middle_ports"]:
+                inserted += bus(block, pattern)
+            names = names[:middle] + inserted + names[middle:]
+        if "centre" in entry:
+            low, high = (start + end) / 2 - entry["centre"], (start + end) / 2 + entry["centre"]
+        else:
+            bound = {"start": lambda fraction: start + fraction * length, "end": lambda fraction: end - fraction * length}
+            low, high = bound[entry["from"][0]](entry["from"][1]), bound[entry["to"][0]](entry["to"][1])
+        candidates = free_tracks(edge, layer, low, high) if avoid else tracks(block, layer, edge in ("west", "east"))
+        positions = spread_over(candidates, low, high, len(names))
+        if entry.get("first", "low") == "high":
+            positions = list(reversed(positions))
+        for name, position in zip(names, positions):
+            pin(name, layer, edge, position)
     plan.add()
 
-    missing = sorted({term.getName() for term in block.getBTerms()} - set(placed)
+    missing = sorted({term.getName() for term in block.getBTerms()} - set(done)
                      - {term.getName() for term in block.getBTerms() if term.getSigType() in ("POWER", "GROUND")})
     if missing:
         sys.exit(f"floorplan: no edge for ports {missing}")
 
 
 def plan(floorplan_db, plan_path):
+    settings, _, _ = load_outline()
     database, block = load_block(floorplan_db)
     area = block.getCoreArea()
     plan_file = Plan(block)
     core = tuple(plan_file.um(value) for value in (area.xMin(), area.yMin(), area.xMax(), area.yMax()))
-    parameter, state, code = find_macros(block)
-    place_macros(plan_file, core, parameter, state, code)
-    place_pins(plan_file, block, core)
+    placed = place_macros(plan_file, core, settings, find_macros(block))
+    place_pins(plan_file, block, core, settings, placed)
     plan_file.write(plan_path)
 
 

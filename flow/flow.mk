@@ -2,10 +2,18 @@
 # ORFS rebuilds a stage when a file is newer than its result. These targets
 # restart from a stage's saved database unless the content of its inputs
 # changed, so a fresh checkout over an old build/ rebuilds nothing.
-FLOW_WORK ?= build/flow
+#
+# Each outline's floorplan, pin and clock settings stand in
+# flow/outlines/NAME.json. The tall outline, release 1.4's, builds in
+# build/flow and the others in build/flow_NAME. Both take the same
+# synthesis.
+OUTLINE ?= tall
+export MPR_OUTLINE = $(CURDIR)/flow/outlines/$(OUTLINE).json
+export MPR_CLOCK_PERIOD := $(shell $(or $(PYTHON),python3) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock_period_ps"])' $(MPR_OUTLINE))
+FLOW_WORK ?= $(if $(filter tall,$(OUTLINE)),build/flow,build/flow_$(OUTLINE))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mpr/base
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/mpr/eco
-FLOW_VIEWS ?= build/views
+FLOW_VIEWS ?= $(if $(filter tall,$(OUTLINE)),build/views,build/views_$(OUTLINE))
 FLOW_OPENROAD = openroad -no_splash -threads $(CORES)
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(CORES)
 
@@ -20,7 +28,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB*_ASAP7* *_ASAP7_75t_SL
 
 FLOW_YOSYS_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl
 FLOW_SYNTH_INPUTS = $(FLOW_YOSYS_INPUTS) constraints/mpr.sdc
-FLOW_FLOORPLAN_INPUTS = $(FLOW_SYNTH_INPUTS) flow/layout.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/fixed_cells.py flow/fixed_cells.tcl $(wildcard flow/scan_swap.tcl)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_SYNTH_INPUTS) flow/outlines/$(OUTLINE).json flow/layout.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/fixed_cells.py flow/fixed_cells.tcl $(wildcard flow/scan_swap.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_FLOORPLAN_INPUTS) flow/scan_common.tcl flow/scan_stitch.tcl flow/post_place.tcl
 FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/cts.mk flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/port_hold.tcl flow/scan_order.tcl flow/report_timing.tcl
 FLOW_GRT_INPUTS = $(FLOW_CTS_INPUTS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl

@@ -11,22 +11,19 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
 # TARGETS
-DIE = (0.0, 0.0, 141.696, 196.560)         # um, frozen with the RTL
-CORE = (2.160, 2.160, 139.536, 194.400)
+# The die, the macro columns, the pin edges and the spare grid come from the
+# outline's file in flow/outlines/.
 UTILISATION = 54.0            # percent of the core, cells and macros at synthesis
 UTILISATION_TOLERANCE = 2.0   # percentage points
 EDGE_CLEARANCE = 14.0         # um, unless flush with the core edge
+CHANNEL_WIDTH = 10.0          # um, channels are 15 to 20 um and joints about 2 um
+ROW_REACH = 5.0               # um from a pin shape to the nearest row
 CHAIN_LIMIT = 1050            # the specification gives about 1,000 flip-flops a chain
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP_ROUTING_LAYER = "M7"
-PIN_RULES = [("prm_", "west", "M6"), ("smp_", "east", "M4"), ("", "north", "M5")]
-COLUMNS = [
-    ("A", {"fakeram_256x128": 2}, "east"),
-    ("B", {"fakeram_256x128": 1, "fakeram7_128x64": 4}, "west"),
-    ("C", {"fakeram_256x64": 2}, "east"),
-]
+MACRO_ROLES = {"parameter": "fakeram_256x128", "state": "fakeram7_128x64", "code": "fakeram_256x64"}
+CLOCK_PORT = "clk"
 CHAIN_CLOCKS = {0: "pclk", **{index: "clk" for index in range(1, 10)}}
-SPARE_GROUPS = 38            # 6 x 8 grid, none over a macro
 SPARE_ROLES = {"tie_low": "TIELOx1", "tie_high": "TIEHIx1", "flop_0": "SDFHx1", "flop_1": "SDFHx1",
                "gate": "ICGx2", "nand_0": "NAND2x1", "nand_1": "NAND2x1", "nor_0": "NOR2x1", "nor_1": "NOR2x1",
                "inv_0": "INVx1", "inv_1": "INVx1", "buf": "BUFx2", "aoi": "AOI21x1", "oai": "OAI21x1",
@@ -92,6 +89,37 @@ def flow_settings(config):
     return values
 
 
+def read_outline(path):
+    try:
+        with open(path) as stream:
+            settings = json.load(stream)
+        die = tuple(float(value) for value in settings["die"])
+        margin = float(settings["core_margin"])
+        columns = []
+        for column in settings["columns"]:
+            contents = {}
+            for macro in column["macros"]:
+                master = MACRO_ROLES[macro.split()[0]]
+                contents[master] = contents.get(master, 0) + 1
+            columns.append((column["name"], contents, column["pins"]))
+        pin_rules = []
+        for entry in settings["pins"]:
+            patterns = [rf"{entry['lanes']}\[\d+\]"] if "lanes" in entry else entry["ports"] + entry.get("middle_ports", [])
+            pin_rules += [(re.compile(pattern), entry["edge"], entry["layer"]) for pattern in patterns]
+        return {
+            "name": settings["name"],
+            "die": die,
+            "core": (die[0] + margin, die[1] + margin, round(die[2] - margin, 3), round(die[3] - margin, 3)),
+            "columns": columns,
+            "pin_rules": pin_rules,
+            "spare_grid": (int(settings["spare_grid"]["columns"]), int(settings["spare_grid"]["rows"])),
+            "pins_near_rows": bool(settings.get("pins_near_rows", False)),
+            "clock_pin_clear_of_macros": bool(settings.get("clock_pin_clear_of_macros", False)),
+        }
+    except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError, re.error) as error:
+        raise CheckError(f"cannot read the outline {path}: {type(error).__name__} {error}")
+
+
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -106,9 +134,9 @@ def overlaps(first, second):
 
 # UTILISATION AT FLOORPLAN
 
-def check_outline(report, block):
+def check_outline(report, block, outline):
     dbu = block.getDbUnitsPerMicron()
-    for name, box, frozen in (("die", block.getDieArea(), DIE), ("core", block.getCoreArea(), CORE)):
+    for name, box, frozen in (("die", block.getDieArea(), outline["die"]), ("core", block.getCoreArea(), outline["core"])):
         edges = [value / dbu for value in rect(box)]
         same = all(abs(edge - value) < 0.0005 for edge, value in zip(edges, frozen))
         report.item(same, f"{name} outline",
@@ -178,7 +206,7 @@ def pin_side(instance):
     return "east" if middle > (box[0] + box[2]) / 2 else "west"
 
 
-def check_macros(report, block, database, settings):
+def check_macros(report, block, database, settings, outline):
     macros = [instance for instance in block.getInsts() if instance.getMaster().isBlock()]
     report.item(len(macros) == 9, "macro count", f"{len(macros)} macros")
     core = rect(block.getCoreArea())
@@ -210,8 +238,8 @@ def check_macros(report, block, database, settings):
             columns[-1]["right"] = max(columns[-1]["right"], box[2])
         else:
             columns.append({"macros": [instance], "right": box[2]})
-    report.item(len(columns) == len(COLUMNS), "macro columns", f"{len(columns)} columns from west to east")
-    for (label, contents, facing), column in zip(COLUMNS, columns):
+    report.item(len(columns) == len(outline["columns"]), "macro columns", f"{len(columns)} columns from west to east")
+    for (label, contents, facing), column in zip(outline["columns"], columns):
         found = {}
         for instance in column["macros"]:
             found[instance.getMaster().getName()] = found.get(instance.getMaster().getName(), 0) + 1
@@ -238,9 +266,49 @@ def check_macros(report, block, database, settings):
                     f"{row_hits} rows within {settings['MACRO_ROWS_HALO_X']} x {settings['MACRO_ROWS_HALO_Y']} um")
 
 
+def check_pin_faces(report, block):
+    macros = [instance for instance in block.getInsts() if instance.getMaster().isBlock()]
+    core = rect(block.getCoreArea())
+    for instance in macros:
+        box = rect(instance.getBBox())
+        side = pin_side(instance)
+        nearest = (core[2] - box[2] if side == "east" else box[0] - core[0], "the core edge")
+
+        # other macros across the pin edge, level with this one
+        for other in macros:
+            other_box = rect(other.getBBox())
+            if other is instance or not (other_box[1] < box[3] and box[1] < other_box[3]):
+                continue
+            if side == "east" and other_box[2] > box[2]:
+                gap = max(0, other_box[0] - box[2])
+            elif side == "west" and other_box[0] < box[0]:
+                gap = max(0, box[0] - other_box[2])
+            else:
+                continue
+            nearest = min(nearest, (gap, plain(other.getName())))
+        report.item(nearest[0] >= CHANNEL_WIDTH * block.getDbUnitsPerMicron(), f"pin face {plain(instance.getName())}",
+                    f"pins face {side}, {microns(block, nearest[0]):.2f} um to {nearest[1]} (at least {CHANNEL_WIDTH:g})")
+
+
 # FIXED CELLS
 
-def check_fixed_cells(report, block):
+def spare_group_count(block, grid):
+    core = block.getCoreArea()
+    columns, rows = grid
+    pitch_x = (core.xMax() - core.xMin()) / columns
+    pitch_y = (core.yMax() - core.yMin()) / rows
+    macros = [rect(instance.getBBox()) for instance in block.getInsts() if instance.getMaster().isBlock()]
+    count = 0
+    for row in range(rows):
+        for column in range(columns):
+            x = core.xMin() + (column + 0.5) * pitch_x
+            y = core.yMax() - (row + 0.5) * pitch_y
+            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros):
+                count += 1
+    return count
+
+
+def check_fixed_cells(report, block, outline):
     core = rect(block.getCoreArea())
     groups = {}
     buffers = 0
@@ -258,11 +326,14 @@ def check_fixed_cells(report, block):
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         if instance.getPlacementStatus() != "FIRM" or not inside:
             loose.append(f"{name} {instance.getPlacementStatus()}{'' if inside else ' outside the core'}")
-    incomplete = [index for index in range(SPARE_GROUPS) if groups.get(index) != SPARE_ROLES]
-    extra = sorted(set(groups) - set(range(SPARE_GROUPS)))
+
+    # one group at every anchor of the outline's grid that is not over a macro
+    expected = spare_group_count(block, outline["spare_grid"])
+    incomplete = [index for index in range(expected) if groups.get(index) != SPARE_ROLES]
+    extra = sorted(set(groups) - set(range(expected)))
     cells = sum(len(group) for group in groups.values())
     report.item(not incomplete and not extra, "spare groups",
-                f"{SPARE_GROUPS - len(incomplete)} of {SPARE_GROUPS} groups complete, {cells} spare cells"
+                f"{expected - len(incomplete)} of {expected} groups complete, {cells} spare cells"
                 + (f", spare_{incomplete[0]} missing or incomplete" if incomplete else "")
                 + (f", spare_{extra[0]} not expected" if extra else ""))
     report.item(buffers > 0 and not loose, "fixed cells",
@@ -272,7 +343,17 @@ def check_fixed_cells(report, block):
 
 # PINS
 
-def check_pins(report, block):
+def pin_shapes(bterm):
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+
+def die_edges(shape, die):
+    return [edge for edge, touches in (("west", shape[0] == die[0]), ("east", shape[2] == die[2]),
+                                       ("south", shape[1] == die[1]), ("north", shape[3] == die[3]))
+            if touches]
+
+
+def check_pins(report, block, outline):
     die = rect(block.getDieArea())
     misses = []
     count = 0
@@ -281,16 +362,17 @@ def check_pins(report, block):
             continue
         count += 1
         name = plain(bterm.getName())
-        side, layer = next((side, layer) for prefix, side, layer in PIN_RULES if name.startswith(prefix))
-        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        rule = next(((side, layer) for pattern, side, layer in outline["pin_rules"] if pattern.fullmatch(name)), None)
+        if rule is None:
+            misses.append(f"{name} has no edge in the {outline['name']} outline")
+            continue
+        side, layer = rule
+        boxes = pin_shapes(bterm)
         if not boxes:
             misses.append(f"{name} unplaced")
             continue
         for box in boxes:
-            shape = rect(box)
-            sides = [edge for edge, touches in (("west", shape[0] == die[0]), ("east", shape[2] == die[2]),
-                                                ("south", shape[1] == die[1]), ("north", shape[3] == die[3]))
-                     if touches]
+            sides = die_edges(rect(box), die)
             found = box.getTechLayer().getName()
             if sides != [side] or found != layer:
                 misses.append(f"{name} on {'/'.join(sides) or 'no edge'} {found}, expected {side} {layer}")
@@ -298,6 +380,67 @@ def check_pins(report, block):
         raise CheckError("the placed database has no signal ports")
     report.item(not misses, "pins", f"{count} signal pins, {len(misses)} misplaced"
                 + "".join(f"\n    {miss}" for miss in misses[:20]))
+
+
+def row_distance(shape, rows):
+    return min(max(row[0] - shape[2], shape[0] - row[2], 0) + max(row[1] - shape[3], shape[1] - row[3], 0)
+               for row in rows)
+
+
+# A pin over a macro that stands flush with its edge has no row within reach,
+# so its buffer lands beyond the macro.
+def check_pin_rows(report, block, outline):
+    rows = [rect(row.getBBox()) for row in block.getRows()]
+    if not rows:
+        raise CheckError("the placed database has no rows")
+    reach = ROW_REACH * block.getDbUnitsPerMicron()
+    distances = []
+    for bterm in block.getBTerms():
+        boxes = pin_shapes(bterm)
+        if bterm.getSigType() in ("POWER", "GROUND") or not boxes:
+            continue
+        distances.append((min(row_distance(rect(box), rows) for box in boxes), plain(bterm.getName())))
+    if not distances:
+        raise CheckError("the placed database has no placed signal pins")
+    distances.sort(reverse=True)
+    far = [(distance, name) for distance, name in distances if distance > reach]
+    detail = (f"{len(distances)} signal pins, worst {distances[0][1]} {microns(block, distances[0][0]):.2f} um "
+              f"from a row (Manhattan, from the pin shape)")
+    if not outline["pins_near_rows"]:
+        print(f"pin rows: {detail}, {len(far)} beyond {ROW_REACH:g} um, not a target of the {outline['name']} outline")
+        return
+    report.item(not far, "pin rows", f"{detail}, {len(far)} beyond {ROW_REACH:g} um"
+                + "".join(f"\n    {name} {microns(block, distance):.2f} um" for distance, name in far[:20]))
+
+
+def check_clock_pin(report, block):
+    bterm = block.findBTerm(CLOCK_PORT)
+    boxes = [] if bterm is None else pin_shapes(bterm)
+    if not boxes:
+        raise CheckError(f"no placed pin {CLOCK_PORT}")
+    shape = rect(boxes[0])
+    edges = die_edges(shape, rect(block.getDieArea()))
+    if len(edges) != 1:
+        raise CheckError(f"pin {CLOCK_PORT} is on {'/'.join(edges) or 'no'} die edge")
+    edge = edges[0]
+    vertical = edge in ("west", "east")
+    low, high = (shape[1], shape[3]) if vertical else (shape[0], shape[2])
+    axis = "y" if vertical else "x"
+    nearest = None
+    for instance in block.getInsts():
+        if not instance.getMaster().isBlock():
+            continue
+        box = rect(instance.getBBox())
+        span = (box[1], box[3]) if vertical else (box[0], box[2])
+        gap = max(span[0] - high, low - span[1], 0)
+        if nearest is None or gap < nearest[0]:
+            nearest = (gap, span, plain(instance.getName()))
+    if nearest is None:
+        raise CheckError("the placed database has no macros")
+    gap, span, name = nearest
+    report.item(gap > 0, "clock pin",
+                f"{CLOCK_PORT} on the {edge} edge at {axis} {microns(block, (low + high) / 2):.2f} um, nearest macro "
+                f"{name} spans {axis} {microns(block, span[0]):.2f} to {microns(block, span[1]):.2f} um")
 
 
 # ROUTING LAYERS
@@ -476,6 +619,7 @@ def check_chains(report, block, chains_file):
 
 def main():
     arguments = argparse.ArgumentParser(description="floorplan and scan targets of a placed database")
+    arguments.add_argument("--outline", required=True, help="the outline's settings (flow/outlines/NAME.json)")
     arguments.add_argument("--floorplan", required=True, help="database after the floorplan stage")
     arguments.add_argument("--placed", required=True, help="placed (or later) database")
     arguments.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
@@ -485,16 +629,21 @@ def main():
 
     report = Report()
     try:
+        outline = read_outline(options.outline)
         settings = flow_settings(options.config)
         floorplan_db, floorplan = load(options.floorplan)
         placed_db, placed = load(options.placed)
-        print(f"check_floorplan: {options.floorplan}, {options.placed}, {options.config}")
-        check_outline(report, floorplan)
-        check_outline(report, placed)
+        print(f"check_floorplan: {options.floorplan}, {options.placed}, {options.config}, {outline['name']} outline")
+        check_outline(report, floorplan, outline)
+        check_outline(report, placed, outline)
         check_utilisation(report, floorplan, floorplan_db)
-        check_macros(report, placed, placed_db, settings)
-        check_fixed_cells(report, placed)
-        check_pins(report, placed)
+        check_macros(report, placed, placed_db, settings, outline)
+        check_pin_faces(report, placed)
+        check_fixed_cells(report, placed, outline)
+        check_pins(report, placed, outline)
+        check_pin_rows(report, placed, outline)
+        if outline["clock_pin_clear_of_macros"]:
+            check_clock_pin(report, placed)
         check_layers(report, settings)
         if options.no_chains:
             print("SKIPPED scan chains: --no-chains given, the database is not stitched")

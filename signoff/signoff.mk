@@ -3,17 +3,22 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= $(or $(CORES),8)
 SIGNOFF_ARGS ?=
 SIGNOFF_FLOW ?= $(or $(FLOW_WORK),build/flow)/results/asap7/mpr
-SIGNOFF_CONFIG = signoff/mpr_1g1.toml
-SIGNOFF_DESIGN = design.json
+# The tall outline (release 1.4) signs off with signoff/mpr_1g1.toml, any
+# other outline with signoff/mpr_NAME.toml and design_NAME.json, each into
+# folders of its own. Only the tall outline is a drop-in with fixed pins.
+SIGNOFF_TALL = $(filter tall,$(or $(OUTLINE),tall))
+SIGNOFF_SUFFIX = $(if $(SIGNOFF_TALL),,_$(OUTLINE))
+SIGNOFF_CONFIG = $(if $(SIGNOFF_TALL),signoff/mpr_1g1.toml,signoff/mpr_$(OUTLINE).toml)
+SIGNOFF_DESIGN = $(if $(SIGNOFF_TALL),design.json,design_$(OUTLINE).json)
 SIGNOFF_STAGE ?= eco/6_final
 SIGNOFF_INPUTS =
 SIGNOFF_RESULTS = $(SIGNOFF_FLOW)/base
 SIGNOFF_DATABASE = $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).odb
-SIGNOFF_OUT = build/signoff/full
-SIGNOFF_OWN = build/signoff/own
+SIGNOFF_OUT = build/signoff/full$(SIGNOFF_SUFFIX)
+SIGNOFF_OWN = build/signoff/own$(SIGNOFF_SUFFIX)
 SIGNOFF_NETLIST = $(SIGNOFF_OWN)/final.v
 
-OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew own-dropin own-power
+OWN_CHECKS = own-fanout own-vt own-floorplan own-latency own-scan-shift own-xprop-rtl own-xprop own-clock-tree own-port-wires own-clock-slew $(if $(SIGNOFF_TALL),own-dropin) own-power
 
 .PHONY: signoff own-checks release $(OWN_CHECKS)
 
@@ -47,7 +52,7 @@ own-vt: $(SIGNOFF_NETLIST)
 	$(PYTHON) scripts/check_vt.py $<
 
 own-floorplan: $(SIGNOFF_DATABASE)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --placed $< --config flow/config.mk --chains $(SIGNOFF_RESULTS)/4_chains.json
+	$(PYTHON) scripts/check_floorplan.py --outline $(MPR_OUTLINE) --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --placed $< --config flow/config.mk --chains $(SIGNOFF_RESULTS)/4_chains.json
 
 own-latency: $(SIGNOFF_NETLIST)
 	$(PYTHON) scripts/check_latency.py $< --design $(SIGNOFF_DESIGN) --config $(SIGNOFF_CONFIG) --work $(SIGNOFF_OWN)/latency
@@ -105,7 +110,7 @@ own-power:
 # with nothing open.
 release: $(SIGNOFF_DATABASE) $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --release --out build/signoff/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --release --out build/signoff/release$(SIGNOFF_SUFFIX)
 
 # DRC DRAWS
 # The DRC check reads a draw of windows that its seed picks. A release
@@ -116,5 +121,5 @@ DRC_SEEDS ?= 1 2 3 4
 .PHONY: drc-seeds
 drc-seeds: $(SIGNOFF_DATABASE) $(SIGNOFF_FLOW)/$(SIGNOFF_STAGE).gds
 	status=0; for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --only drc --seed $$seed --out build/signoff/drc_seed$$seed || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_FLOW) -D layout=$(SIGNOFF_STAGE) --only drc --seed $$seed --out build/signoff/drc_seed$$seed$(SIGNOFF_SUFFIX) || status=1; \
 	done; exit $$status

@@ -86,6 +86,37 @@ window-test:
 macro-clocks:
 	$(PYTHON) tests/macro_clocks/check_macro_clocks.py
 
+# FLOORPLAN CASES
+# The floorplan check passes the wide outline's floorplan (exit 0) and misses
+# (exit 1) on two copies of it: one with the second column's top macro
+# mirrored, so that its pins face the joint, and one with a north pin moved
+# over a macro flush with that edge. Each miss must come from its own item,
+# since the mirrored macro also fails its column's orientation.
+FLOORPLAN_CASES = build/floorplan_cases
+FLOORPLAN_CASE_BASE = $(FLOW_RESULTS)/2_floorplan.odb
+
+define expect_floorplan
+	$(PYTHON) scripts/check_floorplan.py --outline $(MPR_OUTLINE) --floorplan $(1) --placed $(1) --config flow/config.mk \
+	  --no-chains > $(FLOORPLAN_CASES)/output.txt 2>&1; status=$$?; grep -v '^PASS' $(FLOORPLAN_CASES)/output.txt; \
+	echo "check_floorplan.py $(1): exit $$status, expected $(2)"; \
+	test $$status -eq $(2) && grep -qF '$(3)' $(FLOORPLAN_CASES)/output.txt || { echo "expected a line with: $(3)"; false; }
+endef
+
+.PHONY: floorplan-check-cases
+
+ifeq ($(OUTLINE),wide)
+floorplan-check-cases: floorplan
+	rm -rf $(FLOORPLAN_CASES) && mkdir -p $(FLOORPLAN_CASES)
+	$(FLOW_OPENROAD) -python -exit tests/cases/floorplan_bad_face.py $(FLOORPLAN_CASE_BASE) $(FLOORPLAN_CASES)/bad_face.odb
+	$(FLOW_OPENROAD) -python -exit tests/cases/floorplan_pin_over_macro.py $(FLOORPLAN_CASE_BASE) $(FLOORPLAN_CASES)/pin_over_macro.odb
+	$(call expect_floorplan,$(FLOORPLAN_CASE_BASE),0,check_floorplan: PASS)
+	$(call expect_floorplan,$(FLOORPLAN_CASES)/bad_face.odb,1,FAIL pin face)
+	$(call expect_floorplan,$(FLOORPLAN_CASES)/pin_over_macro.odb,1,FAIL pin rows)
+else
+floorplan-check-cases:
+	$(MAKE) --no-print-directory floorplan-check-cases OUTLINE=wide
+endif
+
 check-tests: formal window-test macro-clocks
 	$(call expect_exit,check_power.py,power_report_met.json,0)
 	$(call expect_exit,check_power.py,power_report_over.json,1)

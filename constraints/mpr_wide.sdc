@@ -1,0 +1,3 @@
+# CLOCKS
+# The wide outline runs clk at 1.0 ns.
+set ::mpr_clock_period 1000
