@@ -216,7 +216,7 @@ before the RTL changed. The ids are this review's own.
      - Idle macro cycles taken as frame cycles 96 to 99 for every macro. Slots 92 to 95 write back their state and read their code words at edges 95 to 98, so a gate or an input hold built on that rule loses ray 95's update to the write bank in an even frame, and rays 92 to 95 render wrong samples every frame.
      - high
      - Each SRAM's gate is enabled by the macro's own registered ``ce_in`` and nothing else, so a macro is clocked in exactly its access cycles. No input is held.
-     - ``make macro-clocks`` in CI: every run of the locked bench with a monitor on each macro, clock edges against ``ce_in`` cycle by cycle; it fails on the sign-off fault ``state_gate_closed`` (write-bank macro's gate closed in frame cycles 96 to 99), under which the locked bench fails too (11 of 12 runs)
+     - ``make macro-clocks`` in CI: every run of the locked bench with a monitor on each macro, clock edges against ``ce_in`` cycle by cycle; under the sign-off fault ``state_gate_closed`` (write-bank macro's gate closed in frame cycles 96 to 99) it printed ``check_macro_clocks: FAIL macro clock differs from ce_in in 948 cycles: u_state_b_lo in 12 of 12 runs`` and exited 1 in sign-off's copy (run r22's fault log; make then exits 2, as it does for any failed recipe), and the bench fails too (11 of 12 runs)
    * - P2
      - Release 1.3's power read as 95.0 mW by adding the leakage to the groups, which would set the saving at 9.1 mW.
      - checked, no fault

@@ -9,12 +9,45 @@ reflected, with its own delay, Doppler and attenuation. The rendering die
 carries four instances for a 32-element array under test.
 
 The block is one flat ASAP7 hard macro (level ``mpr``, top module ``mpr``)
-with nine single-port SRAM macros and about 50,000 placed cells. Releases
-1.0 to 1.2 were closed at 1.0 GHz. The current sources are the 1.1 GHz
-speed grade (release 1.3), the same block cycle for cycle at its ports,
-on the same outline and pins. The ports, registers and everything seen at them are specified in
-the interface specification (``doc/interface.rst``). This document gives the
-function, the arithmetic and the implementation plan.
+with nine single-port SRAM macros. Releases 1.0 to 1.2 were closed at
+1.0 GHz and release 1.3 is the 1.1 GHz speed grade. The current sources are
+release 1.4, the 1.1 GHz grade with its power recovered, the same block
+cycle for cycle at its ports, on the same outline and pins. The same
+sources are also hardened in a wide outline at 1.0 GHz for a second die
+(section "Wide outline"). The ports, registers and everything seen at them
+are specified in the interface specification (``doc/interface.rst``). This
+document gives the function, the arithmetic and the implementation plan.
+
+The statement of work estimated about 50,000 placed cells. With ``LANES`` =
+8, the count of the allowed 7 to 9 that lies nearest that estimate, release
+1.4 places 58,666 cells (run r22), 17% above it. The count by class, taken
+by instance name on run r22's final database (the clock and hold cells as
+the power table finds them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - Logic: synthesised cells, clock gates and their copies by location, repair buffers
+     - 53,539
+     - 7,671.6
+   * - Clock tree buffers
+     - 2,331
+     - 407.8
+   * - Hold cells
+     - 1,731
+     - 176.6
+   * - Port buffers
+     - 457
+     - 33.3
+   * - Spare cells
+     - 608
+     - 80.9
+   * - All placed cells
+     - 58,666
+     - 8,370.2
 
 Main figures
 ------------
@@ -325,6 +358,15 @@ multiply is a plain 12-bit by 10-bit signed product. The accumulator clear is th
 down the pipeline, one copy per lane and per I and Q half. The lane enable
 and output shift of the frame travel beside that flag, so every stage
 switches at its own frame boundary and no output word mixes settings.
+
+A core reset clears each lane's I and Q sums, its slot-0 flags, its output
+shift copies and its sticky saturation bit. The ports show the reset of the
+sums through the output stages (interface specification, "Resets") and that
+of the sticky bit through ``SAT``. The slot-0 flags and the shift copies
+cannot be seen there. Slot 0 of frame 0 rewrites them, and until then they
+meet only cleared sums, or sums that hold products of slots in flight at
+the reset, which the interface leaves open. Their reset keeps unknown
+values out of gate-level simulation.
 
 Registers that would drive more than 32 loads are cloned in the RTL to
 ``ceil(loads / 31)`` copies with indexed names and a keep attribute, because

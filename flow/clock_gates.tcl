@@ -12,8 +12,16 @@
 # test enable, so the logic is unchanged.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set gate_span [expr {50 * $dbu}]     ;# width plus height of a group
-set gate_group 6                     ;# registers a group keeps at least
+# Span and smallest group are the outline's: 50 um and 6 registers in the
+# tall outline (run r09). In the wide outline a copy of 9 registers at
+# 50 um took a lane's first stages both in a channel and under the macro
+# band, and its tree was the latest of the block.
+package require json
+set handle [open $::env(MPR_OUTLINE)]
+set outline [json::json2dict [read $handle]]
+close $handle
+set gate_span [expr {[dict get $outline clock_gate_span_um] * $dbu}]   ;# width plus height of a group
+set gate_group [dict get $outline clock_gate_group]                    ;# registers a group keeps at least
 
 proc ::split_sinks {sinks span smallest} {
   set xs [lmap sink $sinks { lindex $sink 1 }]

@@ -36,6 +36,53 @@ foreach iterm [[$block findNet clk] getITerms] {
 }
 puts "clock_trunk: [join $moved {, }] moved onto [$trunk_end getName]"
 
+# TRUNK END
+# The tree builder roots both trees at the centre of their sinks. In the
+# wide outline that centre lies in a channel of the macro band, so the two
+# roots are moved to the outline's root point, at the centre of the
+# sequencer and the lanes below the band, and the trunk's delay buffers
+# are spread evenly on the straight run from the pin to it. The tall
+# outline keeps the builder's places (null).
+package require json
+set handle [open $::env(MPR_OUTLINE)]
+set root [dict get [json::json2dict [read $handle]] clock_root_um]
+close $handle
+if {$root ne "null"} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $root root_x root_y
+  set roots {}
+  foreach iterm [$trunk_end getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      lappend roots [$inst getName]
+    }
+  }
+  set chain {}
+  set net [$trunk_end getName]
+  while {1} {
+    set driver [::net_driver [$block findNet $net]]
+    if {$driver == "NULL"} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[[$driver findITerm A] getNet] getName]
+  }
+  set pin [lindex [[lindex [[$block findNet clk] getBTerms] 0] getBPins] 0]
+  set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set steps [expr {[llength $chain] + 1}]
+  set index 1
+  foreach inst $chain {
+    set x [expr {$pin_x + ($root_x * $dbu - $pin_x) * $index / $steps}]
+    set y [expr {$pin_y + ($root_y * $dbu - $pin_y) * $index / $steps}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    incr index
+  }
+  puts "clock_trunk: [join $roots {, }] moved to ($root_x, $root_y) um, [llength $chain] trunk buffers spread from the pin"
+}
+
 # TRUNK DELAY
 # The tall outline's die balances its own tree to the block's clk pin with
 # release 1.2's insertion, so the delay that the shared trunk takes out of

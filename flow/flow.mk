@@ -203,6 +203,7 @@ path-groups: $(FLOW_RESULTS)/$(PATH_GROUPS_STAGE).odb
 place-image: place
 	$(FLOW_OPENROAD) -python -exit flow/place_image.py dump $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.json
 	$(or $(PYTHON_EXE),python3) flow/place_image.py draw $(FLOW_WORK)/place.json $(FLOW_WORK)/place.png
+	$(or $(PYTHON_EXE),python3) flow/place_image.py density $(FLOW_WORK)/place.json $(FLOW_WORK)/place_density.png
 
 # The port registers' insertion on the views' measure and with the port's
 # driving cell (flow/insertion_report.tcl), on the final layout.
