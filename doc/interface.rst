@@ -194,6 +194,14 @@ that alignment until the next shared reset.
      - unaffected
      - ``apb_pready`` low while the APB reset tree holds the APB logic in reset
 
+A core reset clears every lane's I and Q sums. The lanes' output stages
+take the sums in frame 0 cycles 5 to 7, before slot 0 of frame 0 reaches
+them, and ``smp_data`` loads from these stages at the third edge of the
+next core reset. So a second core reset before the first ``smp_valid``
+after a core reset leaves ``smp_data`` at zero, as long as no active ray had
+its slot in the 16 cycles before edge R of the first. The products of such
+slots can still reach the cleared sums.
+
 Frames and the sample port
 --------------------------
 

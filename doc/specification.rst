@@ -612,6 +612,130 @@ enable is the registered ``ce_in`` and has the address's budget less the
 gate's delay and setup, which ``make path-groups`` lists as a group of its
 own.
 
+Wide outline
+------------
+
+A second die, a tester for 16-element arrays, places two instances side
+by side in a row, with its geometry engine to their north and its
+upconverters to their south, and runs them at 1.0 GHz. For it we harden
+release 1.4's block again in an outline 1.4 times as wide as tall. The
+sources, the bench, the reference model, the ports with their budgets and
+drivers, and the latency of 14 clocks are release 1.4's, and synthesis
+takes release 1.4's settings, so the synthesised netlist is release 1.4's.
+Only the floorplan, the pins, the clock tree and everything placed and
+routed after them are the outline's own. The limits are the statement of
+work's at 1.0 GHz (``signoff/mpr_wide.limits.toml``), and the
+configuration is ``signoff/mpr_wide.toml`` with ``design_wide.json``,
+which differs from ``design.json`` only in the period of ``clk``.
+
+``flow/outlines/wide.json`` holds the outline's settings and
+``flow/outlines/tall.json`` release 1.4's. The floorplan, pin, spare-cell,
+clock and ECO scripts read the file that ``OUTLINE`` names (``make ...
+OUTLINE=wide``, in ``build/flow_wide``), so the two outlines share every
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die and core
+     - 196.560 x 140.400 um (27,597 um2), core 192.240 x 136.080 um; cells and macros fill 54.4% of the core at synthesis
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``; ``pclk`` 10 ns
+   * - Power
+     - at most 85.9 mW at TT on the workload, frames 103 to 280 (10,400 to 28,000 ns), the die's budget for one instance
+   * - Clock tree at SS
+     - skew at most 50 ps, insertion at most 500 ps, port registers within 50 ps of the mean at every corner, clock slew at most 60 ps at TT. The second die balances its tree to this block's own insertion, so no insertion target is trimmed to
+   * - Spare cells
+     - 36 groups of 16 on an 8 x 6 grid, none over a macro, every row site within 29.2 um of a group
+
+Pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - north
+     - ``prm_valid``, ``prm_data[127:0]``, ``prm_last``, ``prm_ready``, ``prm_epoch``
+     - M5
+     - 36.9 to 187.9 um, over the three channels and the free east part of the edge and over no macro, the controls in the middle of the data bits
+   * - south
+     - ``smp_valid``, ``smp_data[255:0]``
+     - M5
+     - lane k's 32 bits under the k-th eighth of the core, lane 0 at the west; ``smp_valid`` at the middle
+   * - west
+     - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``, the APB ports with ``pclk`` and ``presetn``, then ``rst_n`` and ``clk``
+     - M6
+     - scan and APB from 134.2 down to 48.5 um, ``rst_n`` at 43.3 um and ``clk`` at 41.3 um, below the macro band
+
+Every pin has a row within 5 um. Column 1 stands 14.26 um in from the
+west core edge, so the west edge has rows along its whole length.
+
+The macros stand in a band of five columns flush with the north core
+edge, as release 1.4's three columns turned and cut to the core's height.
+The data flow runs from north to south: the stream fills the parameter
+macros, the sequencer reads all nine macros every slot and broadcasts each
+ray to the lanes, and each lane's word leaves at its own pins in the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Pins face
+     - West edge (um)
+     - Then
+   * - 1
+     - parameter macro 0 (lane fields)
+     - east
+     - 16.416
+     - channel 1, 15 um: lane-field read registers, record buffer
+   * - 2
+     - parameter macro 1 (lane fields)
+     - west
+     - 48.136
+     - joint, 2.16 um
+   * - 3
+     - parameter macro 2 (code and carrier rates)
+     - east
+     - 67.016
+     - channel 2, 20 um: phase advance, state write-back
+   * - 4
+     - the four state macros, stacked with 0.96 um gaps (89.28 um)
+     - west
+     - 103.736
+     - joint, 2.16 um
+   * - 5
+     - the two code macros, stacked (84.96 um)
+     - east
+     - 122.616
+     - channel 3 and the east region: window logic, lanes' first stages
+
+The state macros face the rates' parameter macro across channel 2, and the
+code macros stand back to back with the state macros, as in release 1.4, so
+the phase advance, its write-back and the code bank select keep release
+1.4's distances. Below the band, 47 um high, lie the sequencer, the lanes
+with lane 0 at the west, APB and the crossings at the west beside their
+pins. The lanes also fill the east region of about 55 um beside the code
+macros.
+
+The ``clk`` trunk runs straight from the west pin along the band's south
+edge to the root point (96, 42) um, the centre of the sequencer and the
+lanes below the band. The tree builder roots its trees at the centre of
+all sinks, which lies in channel 2, inside the band. The clock-tree stage
+therefore moves both roots to the root point and spreads the trunk's
+buffers evenly along the straight run from the pin. Clock gate copies are
+split to 30 um and at least 4 registers, since at release 1.4's 50 um and 6
+registers one copy took a lane's first stages both in channel 1 and under
+the band, and its branch was the latest of the tree. The SRAM gates stand
+beside their macros and hang from the nearest branch of the register
+tree, and balance is by group, as in release 1.4. ``pclk`` and the APB
+registers stay at the west edge.
+
 RTL freeze
 ----------
 

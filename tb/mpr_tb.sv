@@ -274,6 +274,11 @@ module mpr_tb;
     watch_count++;
   endfunction
 
+  // A test that resets the core again before the first words of the last reset were due sets them aside.
+  function automatic void set_watch_aside();
+    watch_left = 0;
+  endfunction
+
   // WORKLOAD VECTORS
   bit          workload_on = 0;
   int          workload_end_frame = -1;
@@ -1516,6 +1521,88 @@ module mpr_tb;
     end
   endtask
 
+  // STILL RAYS
+  // A restarted ray with no code or carrier rate stays at chip 0 and carrier
+  // phase 0, so it adds the same sum in every frame. The delay of lane e puts
+  // its carrier on the first step of quadrant q, where one half takes the
+  // table's peak T[255] with the quadrant's sign (I+, Q+, I- and Q- for q = 0
+  // to 3) and the other half takes T[0].
+  function automatic logic [21:0] quarter_delay(int quadrant);
+    return 22'((longint'(quadrant) * (longint'(1) << 30) + 1540 * 2048 - 1) / (1540 * 2048));
+  endfunction
+
+  function automatic record_t still_ray(int index, int quadrant [LANES], logic [11:0] gain [LANES]);
+    record_t record;
+    record = random_ray(index);
+    record.code_rate    = 32'h0;
+    record.carrier_rate = 28'h0;
+    record.restart      = 1'b1;
+    // chip 0 with its own value as the data bit, so that no lane negates the table value
+    record.data         = code_chips[record.prn][0];
+    for (int e = 0; e < LANES; e++) begin
+      record.delay[e] = quarter_delay(quadrant[e]);
+      record.gain[e]  = gain[e];
+    end
+    return record;
+  endfunction
+
+  // Smallest gain at which the peaks of the given number of rays saturate at the shift, or the largest at which they do not.
+  function automatic logic [11:0] limit_gain(int shift, int rays, bit negative, bit beyond);
+    bit     saturated;
+    longint sum;
+    for (int gain = 1; gain < 4096; gain++) begin
+      sum = longint'(rays) * longint'(gain) * longint'(wave[255]);
+      void'(scale_output(negative ? -sum : sum, shift, saturated));
+      if (saturated) begin
+        return 12'(beyond ? gain : gain - 1);
+      end
+    end
+    fail($sformatf("test intent: %0d rays do not saturate at shift %0d", rays, shift));
+    return 12'hFFF;
+  endfunction
+
+  // Lanes whose sticky saturation bit the model holds set since its last clear.
+  function automatic logic [LANES-1:0] sat_in_model();
+    logic [LANES-1:0] lanes;
+    lanes = '0;
+    for (int e = 0; e < LANES; e++) begin
+      foreach (sat_events[e][i]) begin
+        if (sat_events[e][i] >= sat_clear_time[e]) begin
+          lanes[e] = 1'b1;
+        end
+      end
+    end
+    return lanes;
+  endfunction
+
+  // The model's sums of the frame now rendering, against each lane's quadrant.
+  function automatic void expect_still_sums(int shift, int quadrant [LANES], bit beyond);
+    int    slot;
+    bit    peak;
+    bit    saturated;
+    bit    negative;
+    string plan;
+    slot = current_frame() % 8;
+    for (int e = 0; e < LANES; e++) begin
+      for (int half = 0; half < 2; half++) begin
+        peak     = (half == quadrant[e] % 2);
+        negative = predicted_sum[slot][e][half] < 0;
+        void'(scale_output(predicted_sum[slot][e][half], shift, saturated));
+        if (saturated != (peak && beyond) || (peak && negative != (quadrant[e] >= 2))) begin
+          if (!peak) begin
+            plan = "in range";
+          end else if (quadrant[e] >= 2) begin
+            plan = beyond ? "negative and saturated" : "negative and in range";
+          end else begin
+            plan = beyond ? "positive and saturated" : "positive and in range";
+          end
+          fail($sformatf("test intent: lane %0d %s sum %0d at shift %0d, planned %s", e, half ? "Q" : "I",
+                         predicted_sum[slot][e][half], shift, plan));
+        end
+      end
+    end
+  endfunction
+
   // TEST: WORKLOAD
   task automatic test_workload();
     logic [255:0] missing_word;
@@ -1764,7 +1851,106 @@ module mpr_tb;
     wait_frames(25);
     apb_check(ADDR_SCALE);
     apb_check_exact(ADDR_STATUS);
+    reset_saturated_lanes();
+    reset_twice(1'b0, 8'hFF);
+    reset_twice(1'b1, 8'hFF);
+    reset_twice(1'b0, 8'h00);
     drain();
+  endtask
+
+  // Core reset in mid-frame while every lane's output ranks and sticky bit
+  // hold a saturation: the words read zero up to frame 5 and SAT reads zero,
+  // then the same ray saturates every lane again at the shift that the APB
+  // side sends after the reset.
+  task automatic reset_saturated_lanes();
+    record_t     rays [$];
+    int          quadrant [LANES];
+    logic [11:0] gain [LANES];
+    int          frame;
+    longint      release_cycle;
+
+    for (int e = 0; e < LANES; e++) begin
+      quadrant[e] = e % 4;
+      gain[e]     = 12'hFFF;
+    end
+    rays.push_back(still_ray(0, quadrant, gain));
+    // the ray replaces the earlier ones before the clear, and the shift follows the clear, so that only it sets the bits
+    load_rays(rays);
+    apb_write(ADDR_SAT, 32'hFF);
+    apb_write(ADDR_SCALE, 32'd0);
+    wait_frames(25);
+    if (sat_in_model() != '1) begin
+      fail($sformatf("test intent: lanes %02h saturated before the reset, planned all", sat_in_model()));
+    end
+    apb_check_exact(ADDR_SAT);
+
+    next_frame(frame);
+    wait_frame(frame, 50);
+    core_reset(4, release_cycle);
+    wait_core_out_of_reset();
+    wait_frame(20);
+    if (sat_in_model() != '0) begin
+      fail($sformatf("test intent: lanes %02h saturated after the reset, planned none", sat_in_model()));
+    end
+    apb_check_exact(ADDR_SAT);
+
+    load_rays(rays);
+    wait_frames(25);
+    if (sat_in_model() != '1) begin
+      fail($sformatf("test intent: lanes %02h saturated after the reset's transfer, planned all", sat_in_model()));
+    end
+    apb_check_exact(ADDR_SAT);
+  endtask
+
+  // A second core reset in frame 0 of the first, once the lanes' output
+  // stages have taken the cleared sums: smp_data must stay zero through it.
+  // Before the first reset, two still rays in slots 0 and 1 bring every
+  // lane's I sum, or its Q sum, to -1, so that no bit of it is zero. Lanes
+  // that are off then hold their sums behind a closed clock gate.
+  task automatic reset_twice(bit q_half, logic [7:0] lanes_on);
+    record_t     rays [$];
+    int          quadrant [LANES];
+    logic [11:0] gain [LANES];
+    int          frame;
+    int          slot;
+    longint      release_cycle;
+
+    // I = 511 (g0 - g2) - 2 (g1 - g3) and Q = 2 (g0 - g2) + 511 (g1 - g3) for gain gq in quadrant q
+    for (int e = 0; e < LANES; e++) begin
+      quadrant[e] = q_half ? 3 : 0;
+      gain[e]     = 12'd1;
+    end
+    rays.push_back(still_ray(0, quadrant, gain));
+    for (int e = 0; e < LANES; e++) begin
+      quadrant[e] = q_half ? 0 : 1;
+      gain[e]     = q_half ? 12'd255 : 12'd256;
+    end
+    rays.push_back(still_ray(1, quadrant, gain));
+    apb_write(ADDR_LANE_EN, 32'(lanes_on));
+    apb_write(ADDR_SCALE, 32'd0);
+    load_rays(rays);
+    wait_frames(25);
+    next_frame(frame);
+    slot = frame % 8;
+    for (int e = 0; e < LANES; e++) begin
+      if (predicted_sum[slot][e][q_half] != -1) begin
+        fail($sformatf("test intent: lane %0d %s sum %0d before the reset, planned -1", e, q_half ? "Q" : "I",
+                       predicted_sum[slot][e][q_half]));
+      end
+    end
+
+    // no slot of an active ray in the 16 cycles before the first reset ends
+    wait_frame(frame, 50);
+    core_reset(4, release_cycle);
+    wait_core_out_of_reset();
+    wait_frame(0, 40);
+    if (!data_zero) begin
+      fail("test intent: smp_data not held to zero at the second reset");
+    end
+    set_watch_aside();
+    core_reset(5, release_cycle);
+    wait_core_out_of_reset();
+    wait_frame(ZERO_WORDS + 1);
   endtask
 
   // TEST: APB RESET ALONE
@@ -2212,7 +2398,49 @@ module mpr_tb;
     if (cover_saturated_words == 0 || cover_largest_sum != 96 * 4095 * 511) begin
       fail($sformatf("test intent: no saturated word, or largest sum %0d", cover_largest_sum));
     end
+
+    // each half of each lane saturated alone, in both signs, at shifts 12, 8, 4 and 0, then every peak just inside the range
+    saturation_round(12, 66, 0, 1'b1);
+    saturation_round(8, 5, 1, 1'b1);
+    saturation_round(4, 1, 2, 1'b1);
+    saturation_round(0, 1, 3, 1'b1);
+    saturation_round(6, 2, 0, 1'b0);
     drain();
+  endtask
+
+  // Still rays whose peaks saturate every lane in one half at the shift, or
+  // come just short of it. Lane e takes quadrant (e + turn) modulo 4. The
+  // sticky bits are cleared while no sum comes near the limit at shift 15.
+  task automatic saturation_round(int shift, int rays, int turn, bit beyond);
+    int          quadrant [LANES];
+    logic [11:0] gain [LANES];
+    record_t     record;
+
+    apb_write(ADDR_SCALE, 32'd15);
+    for (int e = 0; e < LANES; e++) begin
+      quadrant[e] = (e + turn) % 4;
+      gain[e]     = limit_gain(shift, rays, quadrant[e] >= 2, beyond);
+    end
+    record = still_ray(0, quadrant, gain);
+    for (int r = 0; r < rays; r++) begin
+      record.index = 7'(r);
+      send_record(record);
+    end
+    wait_stream_idle();
+    strobe_now();
+    wait_swap();
+    wait_frames(25);
+    apb_write(ADDR_SAT, 32'hFF);
+    wait_frames(25);
+    apb_check_exact(ADDR_SAT);
+
+    apb_write(ADDR_SCALE, 32'(shift));
+    wait_frames(25);
+    expect_still_sums(shift, quadrant, beyond);
+    if (sat_in_model() != (beyond ? '1 : '0)) begin
+      fail($sformatf("test intent: lanes %02h saturated at shift %0d", sat_in_model(), shift));
+    end
+    apb_check_exact(ADDR_SAT);
   endtask
 
   // TEST: CODE WRAP, DATA BITS NEAR CHIPS 0, 500 AND 1022
