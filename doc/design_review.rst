@@ -237,3 +237,48 @@ before the RTL changed. The ids are this review's own.
      - low
      - The macro paths are timed and repaired again on the new tree, and their hold cells are counted by path class.
      - hold cells by path class in the power tables of runs r19, r20 and r22 (SRAM inputs 926, 897 and 988; 1,815, 1,819 and 1,731 in all)
+
+Wide outline change review
+--------------------------
+
+The plan of the wide-outline derivative (release 1.5) was reviewed before
+its floorplan was built. The review found the outline, the macro area, the
+pin counts and pitches and the north and south port wires right, and could
+show no IR fault. The first plan closed the derivative at 0.909 ns; it now
+closes at 1.0 ns, because W3's extra wire would have taken most of release
+1.4's margin. The ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - Each SRAM has its pins on one long side, so seven macro columns have seven pin faces and need four channels; the first arrangement had three, with three parameter macros on one channel, two of them stacked in 168 um against 122 um of core height.
+     - medium
+     - Five columns (the state macros and the code macros each stacked in one), three channels and two joints, 138 um of the 192.2 um core. Each column's macros and pin side are listed in the outline's settings.
+     - floorplan check in CI on the wide floorplan (columns, orientation, each pin face at least 10 um from the next macro) and its failing case with a pin face turned to a joint; density map of run r23's placement
+   * - W2
+     - A macro column flush with the west core edge blocks M1 to M4 over 84 to 89 um, so about 30 of the 106 west pins and ``clk`` would have no row within 5 um.
+     - medium
+     - Column 1 stands 14.26 um in from the west core edge, ``clk`` enters at 41.3 um, below the band, and north pins lie only over channels and the free east part.
+     - floorplan check (every pin within 5 um of a row, worst 1.96 um; ``clk`` clear of every macro's span) and its failing case with a north pin over a macro; port wire check at sign-off
+   * - W3
+     - The first band put the state, parameter and code channels 74 um and 148 um apart, against 20 and 40 um in release 1.4, costing an estimated 50 to 70 ps on the phase advance and the code bank select at latency 14.
+     - high
+     - The state macros face the rates' parameter macro across channel 2, and the code macros stand back to back with the state macros. The derivative closes at 1.0 ns.
+     - path groups of run r23 at placement beside run r22's: state write-back, SRAM gate enables and stream inputs as short as in release 1.4 or shorter, the lane-field broadcast 59 ps longer and +54.0 ps at 1.0 ns
+   * - W4
+     - The plan allowed an RTL change for the derivative and also required release 1.4 to build unchanged from the same commit, which cannot both hold.
+     - medium
+     - No RTL change. Both outlines take their settings from ``flow/outlines/NAME.json`` through the same scripts.
+     - release 1.4 rebuilt from the changed scripts (run r24): every stage database through the clock tree byte for byte run r22's, and sign-off's record check without ``--record``
+   * - W5
+     - The core's centre lies about 30 um inside the parameter macros' span, where only channel rows are, so a trunk ending there sends every branch to the lanes back down a channel.
+     - low
+     - The trunk runs straight from the west pin to the root point (96, 42) um below the band, and both tree roots are moved there.
+     - run r23: with the builder's root at (97, 70) um in channel 2 the groups stood at 498 to 523 ps, with the root point at 399 to 423 ps; the clock-tree check at sign-off

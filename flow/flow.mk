@@ -153,6 +153,7 @@ FLOW_VIEW_MODELS = func
 FLOW_VIEW_SDC_func = constraints/mpr.sdc constraints/mpr_func_case.sdc
 FLOW_VIEW_SDC_shift = constraints/mpr_shift.sdc
 FLOW_VIEW_VARIANT = eco
+FLOW_VIEW_NOTES = $(if $(filter tall,$(OUTLINE)),doc/integration.rst,doc/integration_$(OUTLINE).rst)
 FLOW_VIEW_RESULTS = $(FLOW_WORK)/results/asap7/mpr/$(FLOW_VIEW_VARIANT)
 FLOW_VIEW_RUN = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_VT) FLOW_VARIANT=$(FLOW_VIEW_VARIANT) \
   VIEW_CORNERS='$(FLOW_VIEW_CORNERS)' VIEW_MODELS='$(FLOW_VIEW_MODELS)' VIEWS_DIR=$(abspath $(FLOW_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
@@ -170,7 +171,7 @@ $(FLOW_VIEWS)/mpr.gds: $(FLOW_WORK)/views.sha $(FLOW_VIEW_RESULTS)/6_final.gds
 	  done; \
 	done
 	cp $(FLOW_VIEW_RESULTS)/6_final.gds $(FLOW_VIEWS)/mpr.gds
-	$(or $(PYTHON_EXE),python3) scripts/check_views.py --views $(FLOW_VIEWS) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' --models '$(FLOW_VIEW_MODELS)' \
+	$(or $(PYTHON_EXE),python3) scripts/check_views.py --views $(FLOW_VIEWS) --notes $(FLOW_VIEW_NOTES) --corners '$(FLOW_VIEW_CORNERS)' --modes '$(FLOW_VIEW_MODES)' --models '$(FLOW_VIEW_MODELS)' \
 	  --work $(FLOW_WORK)/views_check --threads $(CORES) || { rm -f $(FLOW_VIEWS)/mpr.gds; exit 1; }
 
 # CHECKS

@@ -1,0 +1,123 @@
+Integration notes: wide outline
+===============================
+
+The tester die for 16-element arrays carries two ``mpr`` instances side by
+side in a row, with its geometry engine to their north and its
+upconverters to their south, and runs them at 1.0 GHz. These notes give
+what that die needs to place, clock, power and time the wide outline. The
+tall outline's notes (``doc/integration.rst``) do not apply to it, apart
+from the function and the interface, which are release 1.4's.
+
+Placement and pins
+------------------
+
+The block is 196.560 x 140.400 um and is placed unmirrored (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``prm_*``
+     - north
+     - M5
+   * - ``smp_*``
+     - south
+     - M5
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - west
+     - M6
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M8, M9
+
+- The stream pins lie from 36.9 to 187.9 um along the north edge, over the macro band's channels and its free east part, never over a macro.
+- Lane k's 32 sample bits lie under the k-th eighth of the south edge, lane 0 at the west; ``smp_valid`` is at the middle.
+- On the west edge the scan and APB pins run from 134.2 um down to 48.5 um, then ``rst_n`` at 43.3 um and ``clk`` at 41.3 um, below the macro band.
+- Signals use M1 to M7. M8 and M9 carry the supply pins as a mesh of 1.6 um straps.
+- Two instances side by side abut on their east and west edges. The west instance's APB, clock and scan pins then face the east instance, so the die's APB, clock and scan wiring reaches the east instance from north or south, outside the block.
+
+Timing at the boundary
+----------------------
+
+Budgets are the time outside the block, counted from the mean clock
+arrival at the block's registers. Every input is assumed driven by
+BUFx2_ASAP7_75t_L and every output loaded by 10 fF. ``clk`` runs at
+1.0 ns in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay
+     - Output delay
+   * - ``prm_valid``, ``prm_data``, ``prm_last``, ``prm_epoch``, ``rst_n``, ``prm_ready``
+     - ``clk``
+     - func, shift
+     - 450 ps
+     - 450 ps
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - func, shift
+     -
+     - 400 ps
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - func, shift
+     - 4500 ps
+     - 4500 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - func, shift
+     - 4500 ps
+     - 4500 ps
+   * - ``scan_in[1]`` to ``scan_in[9]``, ``scan_out[1]`` to ``scan_out[9]``
+     - ``clk``
+     - func
+     - 450 ps
+     - 450 ps
+   * - ``scan_in[1]`` to ``scan_in[9]``, ``scan_out[1]`` to ``scan_out[9]``
+     - ``clk``
+     - shift
+     - 4500 ps
+     - 4500 ps
+
+Every minimum delay is 0 ps. In ``shift`` both clocks run at 10 ns and
+every port keeps its budget. The timing models count from the clock pin,
+and the die signs off its timing flat with ``mpr.v`` and the block's SPEF,
+as for the tall outline.
+
+Supply
+------
+
+Each rail of each instance is fed on its M9 supply pins by twelve bumps of
+the die's array, at a pitch of 43.2 um per rail with pads 16 um across. The
+block's IR analysis drew the current at three points along each pad, 7.2 um
+apart, at these bump centres in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres x (um)
+     - Bump centres y (um)
+   * - ``VDD``
+     - 32.36, 75.56, 118.76, 161.96
+     - 21.56, 64.76, 107.96
+   * - ``VSS``
+     - 29.16, 72.36, 115.56, 158.76
+     - 39.96, 83.16, 126.36
+
+Every centre lies on an M9 supply pin of its own rail, where it crosses an
+M8 strap of that rail, and every pad lies on the block.
+
+Test
+----
+
+``scan_en`` high shifts ten chains at up to 100 MHz on both clocks, as in
+the tall outline. Chain 0 is on ``pclk`` and chains 1 to 9 on ``clk``;
+``make views OUTLINE=wide`` writes the chains as traced in the final
+netlist to ``mpr_chains.rpt``.

@@ -90,7 +90,7 @@ release 1.3.
 | Four-state run after reset | no control output unknown | RTL and routed netlist pass | pass | met |
 | Scan | full scan, about 1,000 flip-flops a chain | 10 chains (122 on `pclk`, 988 on each `clk` chain), shift simulated through all | 122, 987 to 988 | met |
 | DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off draw and seeds 1 to 4; lvs passes | drc in five draws | met |
-| Mutants, coverage | survivors answered | 27 of 30 and 18 of 20 caught (survivors listed below), 100% of 1,260 lines and 983 branches | 29 of 30, 20 of 20 | bars met, survivors listed |
+| Mutants, coverage | survivors answered | 27 of 30 and 18 of 20 caught in r22; with the bench of commit ded8983, 30 of 30 and 18 of 20 (seed 1) and 28 of 30 and 18 of 20 (seed 2), survivors listed below; 100% of 1,260 lines and 983 branches | 29 of 30, 20 of 20 | bars met, survivors listed |
 | Sign-off | `signoff` PASS with `--release`, nothing open, and every own script | SIGNOFF PASS (`signoff/mpr_1g1.toml`, record and `--release`); every own script passes | PASS | met |
 | Hand-off views | built and read back by `make views` | built; the read-back passes, 1,848 port checks within 2.0 ps | within 1.7 ps | met |
 
@@ -121,10 +121,12 @@ Missed, with their causes:
 Weaknesses that stay, with their reasons:
 
 - Setup at SS is +1.1 ps on the release layout (`g_lane[5]` `offset3_q[18]` from `u_seq` `lane_delay[113]`, the `1540 x D` shift-add edge), against +16.2 ps in r19.
-- Mutant survivors of the new draw, the bars met: 8 (`scan_en` inverted at the even-word code macro's gate, which then clocks the macro in its idle cycles too and changes no output; `make macro-clocks` would see those edges, by reasoning, but the mutant runner runs only the bench), 23 (`saturated13_q` of lane 1's Q half stuck at 0, which no run of the locked bench shows at a port) and 27 (a reset leaf bit of lane 4's Q accumulator stuck at 1, whose reset the slot-0 load makes unobservable before any word leaves). The locked bench cannot be changed to answer them.
-- The sign-off fault `state_gate_closed` is caught by its miss line, but `make macro-clocks` exited with 2 (cannot run) in the sign-off's copy, where a plain run on a patched copy exited with 1; the cause was not looked into.
+- Mutant survivors, the bars met. The bench now answers release 1.4's survivors 8, 23 and 27: each SRAM model fails the run on a clock edge that finds its `ce_in` low (8), the `extremes` run saturates every lane's I and Q in both signs and reads `SAT` against the model (23), and `reset_core` shows the lane sums through a second core reset (27). Left with reasons, from the draw of seed 1 (30 of 30 and 18 of 20 caught): 103 (lane 3's shift-copy gate enable inverted during reset) and 110 (lane 0's slot-0 flags not reset), which differ only while a reset lasts and feed stages that slot 0 of frame 0 rewrites before any word leaves. From the draw of seed 2 (28 of 30 and 18 of 20): 5 (a status synchroniser stage inverted, which delays the status copy by one `pclk`, well inside the interface's 1 us), 10 (stream beats not masked by the reset root in the two edges before the stream's own reset, while `prm_ready` is low), 95 (the even-word code macro read in every active slot; only power changes, and `ce_in` is high, so the model's check cannot see it) and 106 (the code generator's write flag not reset; it rewrites the same word from frame 0). A random differential simulation of 103 and 110, outside the repository, showed no port difference.
+- The SRAM models' check sees a gate open in an idle cycle. A gate closed in an enabled cycle fails the bench only through the function (the sign-off fault `state_gate_closed` fails 11 of 12 runs), and `make macro-clocks` sees both directions.
+- Under the sign-off fault `state_gate_closed`, `make macro-clocks` printed `check_macro_clocks: FAIL macro clock differs from ce_in in 948 cycles: u_state_b_lo in 12 of 12 runs` and exited 1 in the sign-off's copy (run r22's fault log). The 2 that was read before is GNU make's own code for a failed recipe.
+- A second core reset before the first `smp_valid` leaves `smp_data` at zero only if no active ray had its slot in the 16 cycles before the first reset (interface specification, "Resets"); otherwise the products of those slots can reach the cleared sums.
 - The `clk` pin's lighter load (design review S5) and the `pclk` trim measure's 4.1 ps, as in release 1.3.
-- Placed cells stay 17% over the statement of work's "about 50,000".
+- Placed cells stay 17% over the statement of work's "about 50,000", which the specification now corrects with the count by class (logic 53,539, clock tree 2,331, hold cells 1,731, port buffers 457, spare cells 608 in run r22).
 
 Releases 1.1 and 1.2 are built from commit abb72c4 and release 1.3 from
 commit af20a1e, whose READMEs give their commands.
