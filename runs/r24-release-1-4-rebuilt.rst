@@ -1,0 +1,59 @@
+r24: release 1.4 rebuilt from the two-outline scripts
+=====================================================
+
+Commit 64493c6 moved every outline setting of the floorplan, pin,
+spare-cell, clock and ECO scripts into ``flow/outlines/tall.json`` and
+``flow/outlines/wide.json`` and set the ``clk`` period in the SDC by a
+variable. Run r24 rebuilt release 1.4 from that commit in a clean clone
+with an empty build folder, on 12 threads as run r22 was built
+(``make signoff CORES=12``, without ``--record``), from 02:51 to 04:2x.
+
+Before the run, the floorplan and fixed-cell scripts were run on run r22's
+own floorplan snapshots (``floorplan_query.odb``, ``fixed_cells_query.odb``)
+and wrote plans equal byte for byte to r22's (``floorplan_plan.tcl``,
+``fixed_cells_plan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result of the stage
+     - r22 and r24 (first 16 hex digits of SHA-256)
+   * - ``1_synth.odb``
+     - 41b3af1fe4467d4d, equal
+   * - ``2_floorplan.odb``
+     - 6697b169f0595e84, equal
+   * - ``3_place.odb``
+     - 5dfd136877d04722, equal
+   * - ``4_cts.odb``
+     - e4a6b97a6f6d71e6, equal
+   * - ``5_1_grt.odb``
+     - 5c15a4c19e24179f, equal
+   * - ``5_route.odb``
+     - 104d1fcd332f8d46, equal
+   * - ``6_final.odb``, ``6_final.def``
+     - d32839fa188dd567, c81e23d42ab42cb8, equal
+   * - ECO stage ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - 4fad5e01ae276bf0, 31be34e7222db6a2, 864578b3f619028a, equal
+
+``1_2_yosys.v`` differs only in the source paths of its ``src``
+attributes, which name the clone's folder. The final GDS differs in its
+bytes (its header holds the time of writing), and
+``scripts/layout_fingerprint.py check`` holds it to r22's (GDS layer by
+layer, cell hierarchy, DEF sections):
+
+.. code-block:: text
+
+   layout_fingerprint: PASS 64 lines equal to r22.fingerprint (10.4 s)
+
+Sign-off with ``signoff/mpr_1g1.toml``, the locked limits beside the clone,
+and its record check against ``runs/signoff.csv`` of r22:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mpr_1g1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The run's bench is release 1.4's (commit 64493c6 predates the bench's new
+checks). The new bench's gate-level runs were run on r22's netlists with
+``signoff run --only gatesim`` (24 of 24 passed), and the scan shift and
+four-state scripts on r22's final netlist (both pass).
