@@ -458,11 +458,24 @@ if {$electrical > 0} {
   repair_design_helper
 }
 
-# Small margins, so that only the last violations change
+# Small margins, so that only the last violations change. On the wide
+# outline's routed block the resizer's cell swaps crashed in the global
+# router's net callbacks (signal 11, run r25) unless the router is in its
+# incremental mode. Setup is repaired on placement estimates, which showed
+# the extracted miss where the global routes did not. Hold is repaired on
+# the extraction, read again: on placement estimates it found 294 hold
+# misses where the extraction had none. The final report extracts the
+# result again.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -verbose
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
 repair_timing -hold -hold_margin 5 -verbose
+global_route -end_incremental
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked while the new and resized ones are legalised.
