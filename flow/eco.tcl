@@ -407,11 +407,14 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $balance] == 0} {
 # NETS BEFORE THE REPAIR
 # A net's signature holds its pins and their cells' masters and places, so
 # a net whose signature changes needs new wires.
+# A swap between threshold-voltage twins keeps the footprint, the pins and
+# every wire, so the flavour is left out of the master's name.
 proc ::net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -474,7 +477,12 @@ unset_case_analysis [get_ports scan_en]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
-repair_timing -hold -hold_margin 5 -verbose
+# Hold is repaired only where it misses: buffers added for the margin
+# alone brought 40 nets to the patch router, one of whose wires broke M3
+# corner spacing at sign-off (run r25).
+if {[::worst_slack min] < 0} {
+  repair_timing -hold -hold_margin 5 -verbose
+}
 global_route -end_incremental
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -528,6 +536,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed_cells new or resized cells, [llength $changed] nets to route again"
+if {[llength $changed] == 0} {
+  puts "eco: no net to route, the block is passed on with its cells swapped in place"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
 set stream [open $::env(RESULTS_DIR)/patch_nets.txt w]
 puts $stream [join $changed "\n"]
 close $stream
