@@ -407,14 +407,14 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $balance] == 0} {
 # NETS BEFORE THE REPAIR
 # A net's signature holds its pins and their cells' masters and places, so
 # a net whose signature changes needs new wires.
-# A swap between threshold-voltage twins keeps the footprint, the pins and
-# every wire, so the flavour is left out of the master's name.
+# Every net of a swapped cell is routed again, twins of another threshold
+# voltage too: run r26's first ECO stage kept the wires of a hold cell
+# swapped from LVT to SLVT, and sign-off found both its nets open.
 proc ::net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }

@@ -98,7 +98,8 @@ POWER_TABLE_TITLE ?= Power table
 power-table:
 	mkdir -p $(SIGNOFF_OWN)/power_units
 	POWER_UNITS_ODB=$(SIGNOFF_OUT)/layout/final.odb POWER_UNITS_OUT=$(SIGNOFF_OWN)/power_units openroad -no_splash -threads 4 -exit flow/power_units.tcl
-	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT) --units $(SIGNOFF_OWN)/power_units --output $(POWER_TABLE) --title "$(POWER_TABLE_TITLE)"
+	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT) --units $(SIGNOFF_OWN)/power_units --output $(POWER_TABLE) --title "$(POWER_TABLE_TITLE)" \
+	  --period-ns $$($(PYTHON) -c 'print($(MPR_CLOCK_PERIOD) / 1000)')
 
 # The specification's power target (at most 85.9 mW at TT on the
 # workload), on the sign-off run's own figure.
