@@ -10,6 +10,7 @@ SIGNOFF_TALL = $(filter tall,$(or $(OUTLINE),tall))
 SIGNOFF_SUFFIX = $(if $(SIGNOFF_TALL),,_$(OUTLINE))
 SIGNOFF_CONFIG = $(if $(SIGNOFF_TALL),signoff/mpr_1g1.toml,signoff/mpr_$(OUTLINE).toml)
 SIGNOFF_DESIGN = $(if $(SIGNOFF_TALL),design.json,design_$(OUTLINE).json)
+SIGNOFF_LIMITS = $(if $(SIGNOFF_TALL),signoff/mpr_1g1.limits.toml,signoff/mpr_$(OUTLINE).limits.toml)
 SIGNOFF_STAGE ?= eco/6_final
 SIGNOFF_INPUTS =
 SIGNOFF_RESULTS = $(SIGNOFF_FLOW)/base
@@ -99,7 +100,7 @@ power-table:
 	mkdir -p $(SIGNOFF_OWN)/power_units
 	POWER_UNITS_ODB=$(SIGNOFF_OUT)/layout/final.odb POWER_UNITS_OUT=$(SIGNOFF_OWN)/power_units openroad -no_splash -threads 4 -exit flow/power_units.tcl
 	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT) --units $(SIGNOFF_OWN)/power_units --output $(POWER_TABLE) --title "$(POWER_TABLE_TITLE)" \
-	  --period-ns $$($(PYTHON) -c 'print($(MPR_CLOCK_PERIOD) / 1000)')
+	  --period-ns $$($(PYTHON) -c 'print($(MPR_CLOCK_PERIOD) / 1000)') --limits $(SIGNOFF_LIMITS)
 
 # The specification's power target (at most 85.9 mW at TT on the
 # workload), on the sign-off run's own figure.
