@@ -266,12 +266,12 @@ closes at 1.0 ns, because W3's extra wire would have taken most of release
      - A macro column flush with the west core edge blocks M1 to M4 over 84 to 89 um, so about 30 of the 106 west pins and ``clk`` would have no row within 5 um.
      - medium
      - Column 1 stands 14.26 um in from the west core edge, ``clk`` enters at 41.3 um, below the band, and north pins lie only over channels and the free east part.
-     - floorplan check (every pin within 5 um of a row, worst 1.96 um; ``clk`` clear of every macro's span) and its failing case with a north pin over a macro; port wire check at sign-off
+     - floorplan check (every pin within 5 um of a row, worst 1.96 um; ``clk`` clear of every macro's span) and its failing case with a north pin over a macro; port wire check at sign-off (run r26: 467 ports within 5 um of their nearest row)
    * - W3
      - The first band put the state, parameter and code channels 74 um and 148 um apart, against 20 and 40 um in release 1.4, costing an estimated 50 to 70 ps on the phase advance and the code bank select at latency 14.
      - high
      - The state macros face the rates' parameter macro across channel 2, and the code macros stand back to back with the state macros. The derivative closes at 1.0 ns.
-     - path groups of run r23 at placement beside run r22's: state write-back, SRAM gate enables and stream inputs as short as in release 1.4 or shorter, the lane-field broadcast 59 ps longer and +54.0 ps at 1.0 ns
+     - path groups of run r23 at placement beside run r22's: state write-back, SRAM gate enables and stream inputs as short as in release 1.4 or shorter, the lane-field broadcast 59 ps longer and +54.0 ps at 1.0 ns; the same groups on run r26's final layout (lane-field broadcast +17.8 ps, state write-back to the SRAM gates +468.3 ps)
    * - W4
      - The plan allowed an RTL change for the derivative and also required release 1.4 to build unchanged from the same commit, which cannot both hold.
      - medium
@@ -281,4 +281,4 @@ closes at 1.0 ns, because W3's extra wire would have taken most of release
      - The core's centre lies about 30 um inside the parameter macros' span, where only channel rows are, so a trunk ending there sends every branch to the lanes back down a channel.
      - low
      - The trunk runs straight from the west pin to the root point (96, 42) um below the band, and both tree roots are moved there.
-     - run r23: with the builder's root at (97, 70) um in channel 2 the groups stood at 498 to 523 ps, with the root point at 399 to 423 ps; the clock-tree check at sign-off
+     - run r23: with the builder's root at (97, 70) um in channel 2 the groups stood at 498 to 523 ps, with the root point at 399 to 423 ps; the clock-tree check at sign-off (run r26: insertion 380.8 to 408.7 ps, skew 27.9 ps, port registers within 11.5 ps of the mean)

@@ -38,6 +38,47 @@ The block is 196.560 x 140.400 um and is placed unmirrored (R0).
 - Signals use M1 to M7. M8 and M9 carry the supply pins as a mesh of 1.6 um straps.
 - Two instances side by side abut on their east and west edges. The west instance's APB, clock and scan pins then face the east instance, so the die's APB, clock and scan wiring reaches the east instance from north or south, outside the block.
 
+Clocks
+------
+
+``clk`` runs at 1.0 ns and ``pclk`` at 10 ns, asynchronous to each other.
+There is no insertion target: the die balances its ``clk`` tree to this
+block's own insertion, which the views' clock reports give
+(``mpr_clocks_slow.rpt`` and ``mpr_clocks_fast.rpt``, run r26, release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``, all registers
+     - 8,892
+     - 368.0 / 380.8 / 395.9
+     - 219.5 / 229.8 / 239.7
+   * - ``clk``, port registers
+     - 685
+     - 371.2 / 380.6 / 392.4
+     - 223.5 / 229.5 / 235.9
+   * - ``pclk``, all registers
+     - 122
+     - 115.9 / 117.8 / 120.3
+     - 68.6 / 70.2 / 72.5
+   * - ``pclk``, port registers
+     - 50
+     - 117.1 / 118.8 / 120.3
+     - 69.7 / 71.0 / 72.4
+
+The figures count from the clock pin, driven as the SDC assumes, midway
+between each register's early and late arrival. The ``clk`` pin's load is
+5.06 fF at SS and 5.29 fF at FF in the timing models, and ``pclk``'s 5.01 and
+5.47 fF. The block's hold stays met for a ``clk`` pin slew from a sharp
+edge to 60 ps: +14.5 ps at SS and +3.3 ps at FF at every point
+(``scripts/clock_slew_sweep.py``, run r26). Inside the block the ``clk``
+trunk runs from the pin at 41.3 um on the west edge straight to the root
+point (96, 42) um, below the macro band.
+
 Timing at the boundary
 ----------------------
 
@@ -114,10 +155,42 @@ apart, at these bump centres in block coordinates:
 Every centre lies on an M9 supply pin of its own rail, where it crosses an
 M8 strap of that rail, and every pad lies on the block.
 
+Power
+-----
+
+One instance draws 77.51 mW at TT on the workload run at 1.0 ns (run r26),
+of which 41.18 mW is in the SRAMs and 11.05 mW in the clock tree, so two
+draw about 155 mW. This is an estimate, since the SRAM views exist only for
+the typical corner. The IR analysis took 3 mW per fakeram_256x128, 2 mW per
+fakeram_256x64 and 1.5 mW per fakeram7_128x64, also estimates, and with the
+feed above the block's own static drop was 1.94% on ``VDD`` and 1.74% on
+``VSS``, against the specification's 3% per rail. The drop of the die's
+bumps, redistribution and package comes on top.
+
 Test
 ----
 
 ``scan_en`` high shifts ten chains at up to 100 MHz on both clocks, as in
-the tall outline. Chain 0 is on ``pclk`` and chains 1 to 9 on ``clk``;
+the tall outline, and must be low in functional use. Every scan flip-flop
+has only an inverted output, so a chain inverts once per flip-flop.
 ``make views OUTLINE=wide`` writes the chains as traced in the final
 netlist to ``mpr_chains.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops (r26)
+     - At ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - 122
+     - as shifted in
+   * - 1 to 9
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 988
+     - as shifted in

@@ -736,6 +736,27 @@ beside their macros and hang from the nearest branch of the register
 tree, and balance is by group, as in release 1.4. ``pclk`` and the APB
 registers stay at the west edge.
 
+Release 1.5 (run r26) closes the wide outline at these figures, with the
+fixed SRAM power and the SRAM views as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at TT on the workload
+     - 77.51 mW (macros 41.18, clock 11.05, sequential 13.65, combinational 11.63, leakage 1.23)
+   * - Setup at SS, ``func`` and ``shift``
+     - +9.9 ps and +750.4 ps
+   * - Hold at SS, TT and FF
+     - +14.5, +9.2 and +3.3 ps
+   * - ``clk`` insertion at SS, skew
+     - 380.8 to 408.7 ps, 27.9 ps; port registers within 11.5 ps of the mean
+   * - Static IR drop
+     - ``VDD`` 1.94%, ``VSS`` 1.74%
+   * - Placed cells, cell area
+     - 58,770, 8,390.2 um2
+
 RTL freeze
 ----------
 

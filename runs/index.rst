@@ -219,6 +219,46 @@ those views are typical only.
      -
      -
      -
+   * - r23 wide outline, placement and trees
+     - 64493c6, 35e9d87
+     - global routes
+     - +16.9 (global routes)
+     - 0
+     - +5.0 (global routes, FF)
+     - 0
+     -
+     - 57,371
+     -
+   * - r24 release 1.4 rebuilt
+     - 64493c6
+     - sign-off, every own script; stage databases byte for byte r22's
+     - +1.1 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 58,666
+     - 8,370
+   * - r25 wide outline, routes and ECO stage
+     - 35e9d87 to 4af9ac5
+     - sign-off: one M3 corner spacing from the patch router
+     - +10.7 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 1
+     -
+     - 8,392
+   * - r26 release 1.5, wide outline
+     - 0774e4f
+     - sign-off, views, ``--release``, DRC seeds; released; 77.51 mW
+     - +9.9 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 58,770
+     - 8,390
    * - r22 release 1.4
      - cc99f50
      - sign-off, views, ``--release``, DRC seeds; released; 84.80 mW
@@ -270,7 +310,13 @@ Records
    r21-first-release-attempt
    r22-release-1-4
    r22-power-table
+   r23-wide-placement
+   r24-release-1-4-rebuilt
+   r25-wide-route
+   r26-release-1-5
+   r26-power-table
 
-``runs/signoff.csv`` holds the figures that the last full sign-off run
-recorded (``make signoff SIGNOFF_ARGS=--record``), from run r22 (release
-1.4).
+``runs/signoff.csv`` holds the figures that the last full sign-off run of
+each configuration recorded (``make signoff SIGNOFF_ARGS=--record``): the
+rows of ``mpr_1g1`` from run r22 (release 1.4) and those of ``mpr_wide``
+from run r26 (release 1.5).

@@ -29,3 +29,18 @@ mpr_1g1,setup_slack_ns,0.001116
 mpr_1g1,synth_cells,55981
 mpr_1g1,timed_endpoints,38466
 mpr_1g1,wire_length_um,256586
+mpr_wide,bench_frame_cycles,100
+mpr_wide,bench_latency_cycles,14
+mpr_wide,cell_area_um2,8390.18
+mpr_wide,core_area_um2,26160
+mpr_wide,die_area_um2,27597
+mpr_wide,excepted_endpoints,236
+mpr_wide,exceptions,10
+mpr_wide,hold_slack_ns,0.00326
+mpr_wide,max_delays_ns,1
+mpr_wide,period_ns,1
+mpr_wide,power_mw,77.5084
+mpr_wide,setup_slack_ns,0.009944
+mpr_wide,synth_cells,55981
+mpr_wide,timed_endpoints,38584
+mpr_wide,wire_length_um,248505

@@ -5,19 +5,23 @@ simulator. It renders GPS L1 C/A at complex baseband for eight antenna
 element lanes: every 100-clock frame it advances 96 rays (one satellite
 path each, direct or reflected, with its own delay, Doppler and
 attenuation) and emits one 256-bit word of I and Q samples. It is a flat
-ASAP7 hard macro with nine SRAM macros, 141.696 x 196.560 um.
+ASAP7 hard macro with nine SRAM macros.
 
-Release 1.4 is the block's 1.1 GHz speed grade with its power recovered:
-`clk` at 909 ps, 11 MS/s at a 100-clock frame, 84.80 mW at TT on the
-workload against release 1.3's 93.77 mW, within the 85.9 mW that the die
-was budgeted for with release 1.2. It is a drop-in for release 1.3: the
-same function cycle for cycle at the ports (latency 14 included), the
-same outline, pins and supply pins, and the port registers' clock
-insertion within 10 ps of release 1.2's, so the die keeps its floorplan
-and its trees. Each SRAM is now clocked only in the cycles in which it is
-read or written, each code macro is read only when the code window needs
-its word, and registers that are read once a frame or hold once their
-work is done are clocked only then. Main holds release 1.4's sources.
+The block is hardened in two outlines from the same sources and the same
+scripts, each outline's settings in `flow/outlines/NAME.json`:
+
+- Release 1.4, main's primary build, is the tall outline's 1.1 GHz speed
+  grade with its power recovered: `clk` at 909 ps, 84.80 mW at TT on the
+  workload, a drop-in for the rendering die's release 1.3 with the same
+  outline and pins. Each SRAM is clocked only in the cycles in which it is
+  read or written, each code macro is read only when the code window needs
+  its word, and registers that are read once a frame or hold once their
+  work is done are clocked only then.
+- Release 1.5 is the wide outline (196.560 x 140.400 um) for a second die,
+  a tester for 16-element arrays that places two instances side by side
+  and runs them at 1.0 GHz: release 1.4's sources and netlist of synthesis,
+  the stream on the north edge, the samples on the south edge and APB,
+  clocks and scan on the west edge, 77.51 mW at TT on the workload.
 
 ![Block layout by unit](doc/images/mpr_layout.png)
 
@@ -31,6 +35,17 @@ the lane colours also appear there. The black squares are the 38
 spare-cell groups. Clock-tree and repair buffers are grey, and the supply
 straps are not drawn.
 
+![Wide outline layout by unit](doc/images/mpr_wide_layout.png)
+
+Run r26, release 1.5 (commit 0774e4f), the wide outline routed and after
+its ECO stage. The nine SRAMs stand in a band of five columns along the
+north edge, toward the geometry engine: the two lane-field parameter
+macros facing each other across channel 1, the rates' parameter macro
+facing the state macros across channel 2, and the code macros back to back
+with the state macros. The eight lanes fill the strip under the band, lane
+0 at the west, and the east region, each above its 32 output pins on the
+south edge. The sequencer and the stream fill the channels.
+
 ## Releases
 
 Tags do not travel with the repository, so the releases are listed here.
@@ -42,6 +57,57 @@ Tags do not travel with the repository, so the releases are listed here.
 | 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full with its own configuration from an empty build folder, in which release 1.1's stages were built at 4b02dcb; views read back, the patch's DRC windows checked |
 | 1.3 | af20a1e | r19 | The 1.1 GHz speed grade: `clk` at 909 ps, a drop-in for release 1.2 (same function, ports, outline and pins, port registers' clock insertion within 10 ps of release 1.2's). Release 1.2's function folded into the sources; the cells placed, clocked and routed anew with a common clock trunk, balance by region, fitted global-route RC and the trunk trimmed by threshold voltage. Signed off in full from an empty build folder, views read back, DRC on five draws |
 | 1.4 | cc99f50 | r22 | Power recovery of the 1.1 GHz grade, a drop-in for release 1.3: SRAMs clocked through gates on their own `ce_in`, code macros read by need, lane output stages, shift copies, the code generator and the stream's written flags clocked only when they load. 84.80 mW against 93.77 mW. Signed off in full from an empty build folder, views read back, DRC on five draws |
+| 1.5 | 0774e4f | r26 | The wide outline for a second die at 1.0 GHz: release 1.4's sources and synthesis, a band of five macro columns along the north edge, pins on new edges, the `clk` trunk from the west pin to a root below the band. Signed off in full from an empty build folder (its stages before the ECO stage built at 3f5c579, whose inputs for them are the same), views read back, DRC on five draws. Release 1.4 builds unchanged from the same commit |
+
+## Release 1.5 targets and results
+
+Release 1.5 is commit 0774e4f, built by run r26 in a clean clone with an
+empty build folder on 8 threads (`make signoff OUTLINE=wide CORES=8
+SIGNOFF_ARGS=--record`): SIGNOFF PASS with `signoff/mpr_wide.toml` (29
+checks passed; frozen, antenna, rebuilt, levels and record not applicable,
+the record being written), every own script passing. The clone was started
+at 3f5c579, and moved to 0774e4f before the ECO stage, after two ECO
+stages had been stopped (run r26's record); the commits differ only in the
+ECO stage's script and in documents, so every stage ran from the release
+commit's inputs. On the same build, `make release OUTLINE=wide` read the
+views back and gave SIGNOFF PASS with `--release`, and `make drc-seeds
+OUTLINE=wide` ran seeds 1 to 4, each with its own `--out` (all four pass, 0 violations beyond the stock classes). Later commits change
+only documents, run records, `runs/signoff.csv` and the power table's
+report target. The same commit rebuilds release 1.4 unchanged (run r24,
+from the same scripts: every stage database byte for byte run r22's, and
+`signoff/mpr_1g1.toml` passes its record check without `--record`).
+Figures that rest on the SRAM views are estimates.
+
+| Target | Specification | r26, release 1.5, wide, 1.0 GHz | r22, release 1.4, tall, 1.1 GHz | Status |
+|---|---|---|---|---|
+| Outline | 1.4 times as wide as tall, die area at most 27,900 um2 | 196.560 x 140.400 um, 27,597 um2 | 141.696 x 196.560 um, 27,852 um2 | met |
+| Power at TT on the workload | at most 85.9 mW (`power_mw`, frames 103 to 280) | 77.51 mW: macros 41.18 (19.0 of it the specification's fixed SRAM power), clock 11.05, sequential 13.65, combinational 11.63, leakage 1.23 (estimate) | 84.80 mW at 909 ps | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | `clk` 1.0 ns in `func`, 10 ns in `shift` | +9.9 ps (`func`), +750.4 ps (`shift`); TT +166.0, FF +242.1 ps | +1.1 ps at 909 ps | met |
+| Hold at SS, TT and FF, 10 ps uncertainty | met | +14.5, +9.2 and +3.3 ps | +12.5, +8.5 and +3.1 ps | met |
+| Hold with the die's `clk` edge | met from a sharp edge to 60 ps | +3.3 ps at FF and +14.5 ps at SS for a pin slew of 0 to 60 ps (`scripts/clock_slew_sweep.py`) | +3.1, +12.4 ps | met |
+| Throughput, latency | one word per 100 clocks; 14 clocks as release 1.4 | `bench_frame_cycles` = 100; latency 14 in the RTL bench and the routed netlist | 100, 14 | met |
+| Clock tree at SS | skew at most 50 ps, insertion at most 500 ps | skew 27.9 ps, insertion 380.8 to 408.7 ps (mean 393.6); SRAM clock pins 380.8 to 413.4 ps | 25.9 ps, 385.7 to 411.6 ps | met |
+| Port registers, clock arrival | within 50 ps of the mean at every corner | +11.5 ps at SS, +8.1 at TT, -6.3 at FF (702 port registers) | 10.9, 7.8 ps | met |
+| Clock slew at TT | at most 60 ps | 41.5 ps | 33.8 ps | met |
+| Clock insertion for the die (views, mean of the port registers) | reported, no target | `clk` 380.6 ps at SS and 229.5 ps at FF, `pclk` 118.8 and 71.0 ps | `clk` 388.2 and 227.5 ps, trimmed to release 1.2's | reported |
+| Hold cells by path class | reported against r22's | 1,828: 957 on SRAM inputs, 233 on input ports, 638 internal | 1,731: 988, 280, 463 | reported |
+| Placed cells, cell area | reported | 58,770, 8,390.2 um2 (utilisation 59.5%) | 58,666, 8,370.2 um2 | reported |
+| Starting utilisation | 54% | 54.4% of the core at synthesis | 53.8% | met |
+| Spare cells | groups of 16, every row site within 30 um | 36 groups on an 8 x 6 grid, every row site within 29.2 um | 38 groups, 28.5 um | met |
+| Port buffers, port wires | a buffer at every switching pin, its wire within 5 um of the nearest row | 467 ports within 5 um; every pin within 1.96 um of a row | 467 | met |
+| SLVT share | at most 25% of cells | 0.7% | 0.9% | met |
+| Static IR drop | 3% per rail, SRAM powers of the statement of work | VDD 1.94%, VSS 1.74% (estimate) | 2.55%, 2.70% | met |
+| Register fanout | at most 32 loads | 28 | 28 | met |
+| Four-state run after reset | no control output unknown | RTL and routed netlist pass | pass | met |
+| Scan | 10 chains, ordered by the placement | 10 chains, shift simulated through all | 10 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power | as specified (floorplan check) | the same | met |
+| DRC, LVS, routing | clean | 0 router violations; drc passes in the sign-off draw and seeds 1 to 4; lvs passes | clean | met |
+| Sign-off | `signoff` PASS with `--release`, nothing open, every own script | SIGNOFF PASS (`signoff/mpr_wide.toml`, record written); `--release` SIGNOFF PASS (30 passed, the record and the locked limits compared, nothing open); every own script passes | PASS | met |
+| Hand-off views | built and read back | built; the read-back passes, 1,848 port checks within 1.1 ps | within 2.0 ps | met |
+
+The second die's own notes are in `doc/integration_wide.rst`, the outline
+in the specification's section "Wide outline", the runs in `runs/r23` to
+`runs/r26`, with the power table of the release run.
 
 ## Release 1.4 targets and results
 
@@ -53,12 +119,11 @@ frozen, antenna, rebuilt, levels, record and lock not applicable, the
 last because that clone had no locked limits beside it), with every own
 script passing, in 1 h 20 min. On the same build, `make release` read its
 views back (pass) and `signoff run --release` gave SIGNOFF PASS (30 checks passed, the record and the locked limits compared, nothing open); `make
-drc-seeds` ran seeds 1 to 4, each with its own `--out`: all four pass (0 violations beyond the stock classes). Commits
-after cc99f50 change only documents, run records, `runs/signoff.csv`, a
-report target and an own check that no stage reads (`make power-table`,
-and `own-power`, the power target on the sign-off's own figure, which
-passes on r22's report: 84.80 mW), and the layout picture's script, which
-now draws the SRAM wrappers' clock gates with the clock buffers. Figures that rest on the SRAM views
+drc-seeds` ran seeds 1 to 4, each with its own `--out`: all four pass (0 violations beyond the stock classes). Later
+commits add documents, run records, a report target and an own check
+that no stage reads (`make power-table`, and `own-power`, which passes on
+r22's report: 84.80 mW), the bench's new checks, and the two-outline
+scripts, from which run r24 rebuilt release 1.4 byte for byte. Figures that rest on the SRAM views
 are estimates, because those views are typical only. The r19 column is
 release 1.3.
 
@@ -105,9 +170,18 @@ table. The power tables of r19, r20 and r22 (`make power-table`) are in
 
 ## Status
 
-Closed: release 1.4, as above, with the power at 84.80 mW. `signoff/pending`
-is empty. Two targets of release 1.4 are missed and listed, and the runs of
-the power recovery are recorded in `runs/`:
+Closed: release 1.5, the wide outline, signed off in full as above, and
+release 1.4, with the power at 84.80 mW, which the same scripts rebuild
+unchanged (run r24). `signoff/pending` is empty. The runs of the wide
+outline are recorded in `runs/`:
+
+- r23 (64493c6, 35e9d87): floorplan, placement and two clock trees. The builder's root in channel 2 gave groups at 498 to 523 ps; with both roots moved below the band, 399 to 423 ps.
+- r24 (64493c6): release 1.4 rebuilt from the two-outline scripts, byte for byte run r22.
+- r25 (to 4af9ac5): routes, ECO stage and a first sign-off. The ECO stage's buffer repair crashed twice in the global router, and once repaired, the patch router left one M3 corner-spacing fault, the one failure of that sign-off.
+- r26 (0774e4f): release 1.5.
+
+Two targets of release 1.4 are missed and listed, and the runs of the
+power recovery are recorded in `runs/`:
 
 - r20 (a388676): the RTL levers on the 1.3 flow. 84.94 mW on its routed layout before the ECO stage, but the SRAM gates (ICGx2) were hung two to four tree levels up, every group arrived about 20 ps later on the global routes, and the ECO stage stopped with signal 11 while repairing `scan_en` into the clock gates' test enables, a path that `func` does not time.
 - r21 (6f5cb94): ICGx8DC SRAM gates, setup repaired with `scan_en` held low. Stopped by hand in detailed routing when CI found the lane shift copies' source driving 97 loads.
@@ -139,18 +213,23 @@ Verilog, SymbiYosys with Yices, KLayout's Python module (`$PYTHON_EXE`),
 Python 3.
 
 Releases 1.1 and 1.2 are built from commit abb72c4 with its own README.
-Main builds the 1.1 GHz grade.
+Main builds the 1.1 GHz grade in the tall outline, and with `OUTLINE=wide`
+on any flow or sign-off target the wide outline, in `build/flow_wide`,
+`build/signoff/full_wide` and `build/views_wide`, signed off with
+`signoff/mpr_wide.toml`. Release 1.5 is `make signoff OUTLINE=wide CORES=8
+SIGNOFF_ARGS=--record`, then `make release OUTLINE=wide` and `make
+drc-seeds OUTLINE=wide`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), model tests, own-check tests and proofs, the macro clock and code window checks, the flow through placement, the fanout, floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), model tests, own-check tests and proofs, the macro clock and code window checks, the flow through placement, the fanout, floorplan and placement checks, `signoff run --early` on the placed database, and the wide outline's floorplan with its floorplan check and the check's two failing cases |
 | `make bench` | the testbench runs through `signoff` |
 | `make model-test` | the reference model's unit tests |
 | `make model-cases` | regenerates `tests/cases/workload_*.hex` |
 | `make formal` | the proof that the stream's write select equals release 1.2's, and its failing case |
 | `make macro-clocks` | every run of the locked bench with a monitor on each SRAM: its clock edges against its `ce_in`, cycle by cycle |
 | `make window-test` | the code window fetch's own bench over every chip position (c = 0, 62, 63, 1021 and 1022 named), and its two failing copies |
-| `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place` | flow stages, each restarted only when its inputs' content changes; `OUTLINE=wide` builds the wide outline |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | later flow stages |
 | `make path-groups PATH_GROUPS_STAGE=5_1_grt` | the endpoints near failing at a stage, grouped by pipeline edge, port and crossing |
 | `make signoff` | the flow to its ECO stage, the full `signoff run` with `signoff/mpr_1g1.toml` and every own script (1 h 20 min from an empty build on 12 threads, run r22) |
@@ -160,7 +239,8 @@ Main builds the 1.1 GHz grade.
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each mode, read back by `scripts/check_views.py` |
 | `make release` | `make views` and `signoff run --release` on the signed-off layout |
 | `make patch ECO_CHANGE=... ECO_FINGERPRINT=...`, `make patch-report` | a metal-only change on the build's routed database with every other wire held, and its report (specification, "Metal-only changes after release 1.2") |
-| `make layout-image` | the layout picture, from the final database |
+| `make layout-image`, `make place-image` | the layout picture from the final database; the placement picture and density map |
+| `make design_wide.json` | the wide outline's design file, design.json with `clk` at 1.0 ns |
 
 ## Layout of the repository
 
