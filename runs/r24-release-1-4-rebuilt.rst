@@ -57,3 +57,30 @@ The run's bench is release 1.4's (commit 64493c6 predates the bench's new
 checks). The new bench's gate-level runs were run on r22's netlists with
 ``signoff run --only gatesim`` (24 of 24 passed), and the scan shift and
 four-state scripts on r22's final netlist (both pass).
+
+At the release 1.5 commit
+-------------------------
+
+Commits after 64493c6 changed three scripts that release 1.4's stages read:
+``flow/clock_gates.tcl`` and ``flow/clock_trunk.tcl`` take the gate-copy
+span, the smallest group and the root point from the outline's settings
+(the tall outline's are 50 um, 6 and none), and ``flow/eco.tcl`` changed
+its buffer repair, which release 1.4's ECO stage never reaches. At commit
+f9d790d (the code of release 1.5 with its last report target), a clean
+clone rebuilt release 1.4 through the tree stage on 12 threads
+(``make cts CORES=12``), and the ECO stage was run alone on run r22's final
+database with the commit's ``flow/eco.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - r22 and f9d790d
+   * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``
+     - 41b3af1fe4467d4d, 6697b169f0595e84, 5dfd136877d04722, e4a6b97a6f6d71e6, equal
+   * - ECO stage's ``6_1_fill.odb`` from r22's ``6_final.odb``
+     - 4fad5e01ae276bf0, equal; ``eco: nothing left for the router, the block is passed on with 230 cells swapped in place``
+
+The stages from the global routes to the final report read no script
+that changed after 64493c6. This is not a whole rebuild at the release
+commit, which was not run.
