@@ -57,7 +57,7 @@ Tags do not travel with the repository, so the releases are listed here.
 | 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full with its own configuration from an empty build folder, in which release 1.1's stages were built at 4b02dcb; views read back, the patch's DRC windows checked |
 | 1.3 | af20a1e | r19 | The 1.1 GHz speed grade: `clk` at 909 ps, a drop-in for release 1.2 (same function, ports, outline and pins, port registers' clock insertion within 10 ps of release 1.2's). Release 1.2's function folded into the sources; the cells placed, clocked and routed anew with a common clock trunk, balance by region, fitted global-route RC and the trunk trimmed by threshold voltage. Signed off in full from an empty build folder, views read back, DRC on five draws |
 | 1.4 | cc99f50 | r22 | Power recovery of the 1.1 GHz grade, a drop-in for release 1.3: SRAMs clocked through gates on their own `ce_in`, code macros read by need, lane output stages, shift copies, the code generator and the stream's written flags clocked only when they load. 84.80 mW against 93.77 mW. Signed off in full from an empty build folder, views read back, DRC on five draws |
-| 1.5 | 0774e4f | r26 | The wide outline for a second die at 1.0 GHz: release 1.4's sources and synthesis, a band of five macro columns along the north edge, pins on new edges, the `clk` trunk from the west pin to a root below the band. Signed off in full from an empty build folder (its stages before the ECO stage built at 3f5c579, whose inputs for them are the same), views read back, DRC on five draws. Release 1.4 builds unchanged from the same commit |
+| 1.5 | 0774e4f | r26 | The wide outline for a second die at 1.0 GHz: release 1.4's sources and synthesis, a band of five macro columns along the north edge, pins on new edges, the `clk` trunk from the west pin to a root below the band. Signed off in full from an empty build folder (its stages before the ECO stage built at 3f5c579, whose inputs for them are the same), views read back, DRC on five draws. Release 1.4 builds unchanged from the same scripts (run r24) |
 
 ## Release 1.5 targets and results
 
@@ -73,9 +73,12 @@ commit's inputs. On the same build, `make release OUTLINE=wide` read the
 views back and gave SIGNOFF PASS with `--release`, and `make drc-seeds
 OUTLINE=wide` ran seeds 1 to 4, each with its own `--out` (all four pass, 0 violations beyond the stock classes). Later commits change
 only documents, run records, `runs/signoff.csv` and the power table's
-report target. The same commit rebuilds release 1.4 unchanged (run r24,
-from the same scripts: every stage database byte for byte run r22's, and
-`signoff/mpr_1g1.toml` passes its record check without `--record`).
+report target. Release 1.4 builds unchanged from the same scripts (run r24):
+at 64493c6 every stage database byte for byte run r22's and
+`signoff/mpr_1g1.toml` passing its record check without `--record`, and at
+the release code (f9d790d) the stages through the tree and the ECO stage
+again byte for byte r22's; a whole rebuild of release 1.4 at the release
+commit was not run.
 Figures that rest on the SRAM views are estimates.
 
 | Target | Specification | r26, release 1.5, wide, 1.0 GHz | r22, release 1.4, tall, 1.1 GHz | Status |
