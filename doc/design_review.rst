@@ -132,7 +132,7 @@ version 2) was reviewed as a plan before the patch was written.
    * - C1
      - An epoch accepted before all its records are written is too short for them, but the new count sees only strobes less than two frames apart, so the integrator could read a zero count as proof that every epoch was long enough.
      - medium
-     - The interface specification, the integration notes and the reason for the change state that the count covers refused strobes only and that the shortest epoch (R + 2 frames) stays the geometry engine's to keep.
+     - The interface specification, the integration notes and the reason for the change state that the count covers refused strobes only and that the shortest epoch (max(R, 2) frames, interface specification, Epochs) stays the geometry engine's to keep.
      - ``doc/interface.rst`` (Epochs, Refused strobes) and ``doc/integration.rst``; bench ``epoch_timing``, whose strobes accepted with no record waiting leave the count unchanged
    * - C2
      - Editing ``rtl/`` in place would leave no way to rebuild release 1.1's database, which the metal-only patch needs as its start.

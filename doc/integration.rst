@@ -311,11 +311,13 @@ apart, at these bump centres in block coordinates:
      - 50.76, 93.96, 137.16, 180.36
 
 Every centre lies on an M9 supply pin of its own rail, where it crosses an
-M8 strap of that rail. With that feed the block's own static drop was
-2.06% on ``VDD`` and 2.55% on ``VSS`` (run r12, release 1.1), against the
+M8 strap of that rail. With that feed the block's own static drop in
+release 1.4 is 2.55% on ``VDD`` and 2.70% on ``VSS`` (run r22, with the
+SRAM powers of the release 1.4 section; estimates), against the
 specification's 3% per rail. The drop of the die's bumps, redistribution
-and package comes on top, so the die must hold its share above the bumps
-to 0.45% of the supply or less, or feed the block more densely.
+and package comes on top, so the die must hold its share above the bumps to
+0.45% of the supply on ``VDD`` and 0.30% on ``VSS``, or feed the block more
+densely.
 
 Power
 -----
@@ -331,7 +333,10 @@ Test
 ----
 
 ``scan_en`` high shifts ten chains at up to 100 MHz on both clocks.
-``scan_en`` must be low in functional use. Every scan flip-flop has only
+``scan_en`` must be low in functional use. A shift also changes the APB
+registers, so after test both resets are applied in the power-on order
+(interface specification, Resets), and the core reset refills the code
+table. Every scan flip-flop has only
 an inverted output, so a chain inverts once per flip-flop, and a chain of
 odd length returns its input inverted. ``make views`` writes the chains,
 as traced in the final netlist, to ``mpr_chains.rpt``.
@@ -367,7 +372,7 @@ Release 1.2 is release 1.1's layout with a metal-only patch (see the
 specification, "Release 1.2: a metal-only change"). For the die:
 
 - ``ID`` reads 0x4D505282, against 0x4D505281 in release 1.1, so software can tell the two apart.
-- ``ERRORS`` [23:16] also counts strobes refused while a swap is pending (see the interface specification, Refused strobes). A geometry engine that holds ``prm_epoch`` high for more than one cycle, or strobes again less than two frames after an accepted strobe, now sees epoch errors where release 1.1 showed none. An epoch that is too short for its records is still not counted: the shortest epoch, R + 2 frames with R active rays, stays the engine's to keep.
+- ``ERRORS`` [23:16] also counts strobes refused while a swap is pending (see the interface specification, Refused strobes). A geometry engine that holds ``prm_epoch`` high for more than one cycle, or strobes again less than two frames after an accepted strobe, now sees epoch errors where release 1.1 showed none. An epoch that is too short for its records is still not counted: the shortest epoch, max(R, 2) frames with R active rays (interface specification, Epochs), stays the engine's to keep.
 - Pins, outline, supply pins, obstructions and the power grid are release 1.1's. The LEF, both SDC files and the scan chain report of run r13 are byte for byte run r12's. The GDS, netlist, SPEF and Liberty views are new. In the Liberty models 67 input pins changed at SS and 66 at FF. The largest changes are in the setup requirement of ``apb_pwrite`` (55 ps more at SS, against its 4.5 ns budget), ``prm_epoch`` (39 ps) and ``prm_last`` (23 ps), whose paths now run through the patch to the epoch counter. Every other arc moved by less than 13 ps. The read-back of run r13 passes, with its 1,848 port checks within 1.7 ps, as in run r12.
 - A re-spin of release 1.1 needs new masks for M1 to M5 and V1 to V4 only. The patch's new wires use M2 to M4 (89 um), and M1 and M5 change where old wires of the 16 nets were taken out. The front-end layers, V0, V5 to V9, M6 to M9 and the pad layer are unchanged, as sign-off's ``frozen`` check confirms.
 

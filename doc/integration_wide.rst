@@ -36,7 +36,7 @@ The block is 196.560 x 140.400 um and is placed unmirrored (R0).
 - Lane k's 32 sample bits lie under the k-th eighth of the south edge, lane 0 at the west; ``smp_valid`` is at the middle.
 - On the west edge the scan and APB pins run from 134.2 um down to 48.5 um, then ``rst_n`` at 43.3 um and ``clk`` at 41.3 um, below the macro band.
 - Signals use M1 to M7. M8 and M9 carry the supply pins as a mesh of 1.6 um straps.
-- Two instances side by side abut on their east and west edges. The west instance's APB, clock and scan pins then face the east instance, so the die's APB, clock and scan wiring reaches the east instance from north or south, outside the block.
+- No edge may abut another instance, and instance origins differ by whole bump pitches (43.2 um), so that every instance sees its bumps at the block coordinates of the IR analysis (see Supply). Two instances in a row stand 216.0 um apart (five bump pitches), which leaves a 19.44 um channel. The east instance's west-edge pins (clocks, resets, APB and scan) face that channel, and the die reaches them through it.
 
 Clocks
 ------
@@ -165,7 +165,9 @@ the typical corner. The IR analysis took 3 mW per fakeram_256x128, 2 mW per
 fakeram_256x64 and 1.5 mW per fakeram7_128x64, also estimates, and with the
 feed above the block's own static drop was 1.94% on ``VDD`` and 1.74% on
 ``VSS``, against the specification's 3% per rail. The drop of the die's
-bumps, redistribution and package comes on top.
+bumps, redistribution and package comes on top, so the die must hold its
+share above the bumps to 1.06% of the supply on ``VDD`` and 1.26% on
+``VSS``.
 
 Test
 ----

@@ -23,7 +23,7 @@ Ports
      - 1
      - north
      - 
-     - core clock, 1 GHz
+     - core clock, 909 ps (1.1 GHz); 1.0 ns in the wide outline
    * - ``rst_n``
      - in
      - 1
@@ -185,22 +185,23 @@ that alignment until the next shared reset.
      - may change at the third edge after the root samples low, and reads zero from the fourth edge until the first ``smp_valid`` after the reset
      - unaffected
    * - core configuration
-     - defaults until the next transfer from the APB side, which the core requests as it leaves reset
+     - defaults until the next transfer from the APB side, which the core requests as it leaves reset. The core raises the request in frame 0 cycle 0 and, with the APB side out of reset, holds the APB settings before frame 6, when rays first render
      - set to defaults by the transfer that the APB side sends after its reset, from the next frame start
    * - APB registers
      - keep their values; status reads show the reset core after the next status transfer
      - defaults; status reads zero until the first status transfer arrives
    * - APB port
      - unaffected
-     - ``apb_pready`` low while the APB reset tree holds the APB logic in reset
+     - ``apb_pready`` falls at the second ``pclk`` edge after the root samples ``presetn`` low and rises at the second edge after it samples ``presetn`` high
 
 A core reset clears every lane's I and Q sums. The lanes' output stages
 take the sums in frame 0 cycles 5 to 7, before slot 0 of frame 0 reaches
 them, and ``smp_data`` loads from these stages at the third edge of the
-next core reset. So a second core reset before the first ``smp_valid``
-after a core reset leaves ``smp_data`` at zero, as long as no active ray had
-its slot in the 16 cycles before edge R of the first. The products of such
-slots can still reach the cleared sums.
+next core reset. So at the third edge of a second core reset before the
+first ``smp_valid``, ``smp_data`` still reads zero, as long as no active ray
+had its slot in the 16 cycles before edge R of the first. The products of
+such slots can still reach the cleared sums. From the fourth edge it reads
+zero in every case.
 
 Frames and the sample port
 --------------------------
@@ -229,6 +230,7 @@ third beat.
 - A third beat without ``prm_last`` drops the record and counts a framing error.
 - In both cases the next accepted beat starts a new record.
 - A complete record with a ray index above 95 is dropped and counts an index error.
+- A dropped record is not written and leaves ``prm_ready`` high.
 
 A complete record waits in the record buffer and is written to the shadow
 page in the first write-window cycle (frame cycles 96 to 99) after its last
@@ -261,13 +263,16 @@ same frame.
 - After a core reset the first swap should come in frame 6 or later. An earlier swap still renders from frame 6, from zero phase, but restart bits act only in the swap frame and are then not applied.
 - In frame N + 2, the first frame of the new epoch, a ray whose record has the restart bit starts from zero phase.
 
-The shortest epoch with R active rays is R + 2 frames: R frames for the
-records at one per frame, and two frames from the strobe to the swap, in
-which no beat is accepted. All 96 rays need 98 frames (9.8 us). Keeping
-epochs this long is the geometry engine's task. A strobe accepted before
-all of an epoch's records are written is not an error: the records that
-come after it go to the new shadow page, their rays are inactive for the
-new epoch, and no count shows it.
+The shortest epoch with R active rays is max(R, 2) frames. ``prm_ready``
+is high from the epoch's first frame cycle 0. A record whose beats are
+accepted in cycles 0 to 2 is written in cycle 96 of that frame, a second
+record can take cycles 97 to 99 and is written in cycle 96 of the next
+frame, and the strobe can come with the last record's last beat. All 96
+rays need 96 frames, 8.7 us at 909 ps (9.6 us at 1.0 ns in the wide
+outline). Keeping epochs this long is the geometry engine's task. A strobe
+accepted before all of an epoch's records are written is not an error: the
+records that come after it go to the new shadow page, their rays are
+inactive for the new epoch, and no count shows it.
 
 Refused strobes
 ~~~~~~~~~~~~~~~
@@ -362,7 +367,7 @@ at once.
 
 - A write during a transfer in flight is sent by a second transfer, which starts when the first completes. The core always ends with the last value written.
 - Clear requests (``SAT`` bits written 1, any write to ``ERRORS``) accumulate until the next transfer carries them.
-- The core applies clears on receipt. Events after that set the bits again. An error in the cycle in which the core applies an ``ERRORS`` clear is counted after the clear, so its count is 1 after that cycle.
+- The core applies clears on receipt. Events after that set the bits again. An error in the cycle in which the core applies an ``ERRORS`` clear is counted after the clear, so its count is 1 after that cycle. A saturation in the cycle in which the core applies a ``SAT`` clear sets the bit again.
 - The core applies ``LANE_EN`` and ``SCALE`` from the first frame that starts after receipt. Every stage of a lane switches at that frame's boundary, so each output word belongs wholly to one setting.
 - A transfer completes within 1 us of its start at the specified clock periods.
 

@@ -476,7 +476,9 @@ are clocked in the code generator's 512 write cycles and then only for
 reads. In ``shift`` the test enable opens every SRAM gate, so each macro
 is clocked in every shift cycle with whatever ``ce_in``, ``we_in`` and
 address the scan registers hold, as before release 1.4. Its contents are
-lost by a shift, and a core reset after test refills the code table.
+lost by a shift. A shift also changes the APB registers, so after test both
+resets are applied in the power-on order (interface specification, Resets),
+and the core reset refills the code table.
 
 Floorplan
 ---------

@@ -201,7 +201,7 @@ Weaknesses that stay, with their reasons:
 - Mutant survivors, the bars met. The bench now answers release 1.4's survivors 8, 23 and 27: each SRAM model fails the run on a clock edge that finds its `ce_in` low (8), the `extremes` run saturates every lane's I and Q in both signs and reads `SAT` against the model (23), and `reset_core` shows the lane sums through a second core reset (27). Left with reasons, from the draw of seed 1 (30 of 30 and 18 of 20 caught): 103 (lane 3's shift-copy gate enable inverted during reset) and 110 (lane 0's slot-0 flags not reset), which differ only while a reset lasts and feed stages that slot 0 of frame 0 rewrites before any word leaves. From the draw of seed 2 (28 of 30 and 18 of 20): 5 (a status synchroniser stage inverted, which delays the status copy by one `pclk`, well inside the interface's 1 us), 10 (stream beats not masked by the reset root in the two edges before the stream's own reset, while `prm_ready` is low), 95 (the even-word code macro read in every active slot; only power changes, and `ce_in` is high, so the model's check cannot see it) and 106 (the code generator's write flag not reset; it rewrites the same word from frame 0). A random differential simulation of 103 and 110, outside the repository, showed no port difference.
 - The SRAM models' check sees a gate open in an idle cycle. A gate closed in an enabled cycle fails the bench only through the function (the sign-off fault `state_gate_closed` fails 11 of 12 runs), and `make macro-clocks` sees both directions.
 - Under the sign-off fault `state_gate_closed`, `make macro-clocks` printed `check_macro_clocks: FAIL macro clock differs from ce_in in 948 cycles: u_state_b_lo in 12 of 12 runs` and exited 1 in the sign-off's copy (run r22's fault log). The 2 that was read before is GNU make's own code for a failed recipe.
-- A second core reset before the first `smp_valid` leaves `smp_data` at zero only if no active ray had its slot in the 16 cycles before the first reset (interface specification, "Resets"); otherwise the products of those slots can reach the cleared sums.
+- At the third edge of a second core reset before the first `smp_valid`, `smp_data` reads zero only if no active ray had its slot in the 16 cycles before edge R of the first reset; otherwise the products of those slots can reach the cleared sums. From the fourth edge it reads zero in every case (interface specification, "Resets").
 - The `clk` pin's lighter load (design review S5) and the `pclk` trim measure's 4.1 ps, as in release 1.3.
 - Placed cells stay 17% over the statement of work's "about 50,000", which the specification now corrects with the count by class (logic 53,539, clock tree 2,331, hold cells 1,731, port buffers 457, spare cells 608 in run r22).
 
