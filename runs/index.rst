@@ -259,6 +259,16 @@ those views are typical only.
      - 0
      - 58,770
      - 8,390
+   * - r27 release 1.4 rebuilt, exact allowance
+     - 777379a
+     - sign-off, every own script, views, ``--release``; every stage's results but the global-route database byte for byte r22's
+     - +1.1 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 58,666
+     - 8,370
    * - r22 release 1.4
      - cc99f50
      - sign-off, views, ``--release``, DRC seeds; released; 84.80 mW
@@ -315,6 +325,7 @@ Records
    r25-wide-route
    r26-release-1-5
    r26-power-table
+   r27-release-1-4-exact-allowance
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run of
 each configuration recorded (``make signoff SIGNOFF_ARGS=--record``): the
