@@ -269,6 +269,16 @@ those views are typical only.
      - 0
      - 58,666
      - 8,370
+   * - r28 release 1.5 rebuilt, exact allowance
+     - 777379a
+     - sign-off, every own script, views, ``--release``; every figure recorded by r26 equal
+     - +9.9 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 58,770
+     - 8,390
    * - r22 release 1.4
      - cc99f50
      - sign-off, views, ``--release``, DRC seeds; released; 84.80 mW
@@ -326,6 +336,7 @@ Records
    r26-release-1-5
    r26-power-table
    r27-release-1-4-exact-allowance
+   r28-release-1-5-exact-allowance
 
 ``runs/signoff.csv`` holds the figures that the last full sign-off run of
 each configuration recorded (``make signoff SIGNOFF_ARGS=--record``): the

@@ -57,7 +57,7 @@ Tags do not travel with the repository, so the releases are listed here.
 | 1.2 | abb72c4 | r13 | A metal-only change on release 1.1's layout: strobes refused while a swap is pending count as epoch errors, and `ID` reads version 2. Seven spare cells of two groups are connected and 16 nets rerouted, with every other wire held; no cell is added, removed, moved or resized. Signed off in full with its own configuration from an empty build folder, in which release 1.1's stages were built at 4b02dcb; views read back, the patch's DRC windows checked |
 | 1.3 | af20a1e | r19 | The 1.1 GHz speed grade: `clk` at 909 ps, a drop-in for release 1.2 (same function, ports, outline and pins, port registers' clock insertion within 10 ps of release 1.2's). Release 1.2's function folded into the sources; the cells placed, clocked and routed anew with a common clock trunk, balance by region, fitted global-route RC and the trunk trimmed by threshold voltage. Signed off in full from an empty build folder, views read back, DRC on five draws |
 | 1.4 | cc99f50 | r22 | Power recovery of the 1.1 GHz grade, a drop-in for release 1.3: SRAMs clocked through gates on their own `ce_in`, code macros read by need, lane output stages, shift copies, the code generator and the stream's written flags clocked only when they load. 84.80 mW against 93.77 mW. Signed off in full from an empty build folder, views read back, DRC on five draws |
-| 1.5 | 0774e4f | r26 | The wide outline for a second die at 1.0 GHz: release 1.4's sources and synthesis, a band of five macro columns along the north edge, pins on new edges, the `clk` trunk from the west pin to a root below the band. Signed off in full from an empty build folder (its stages before the ECO stage built at 3f5c579, whose inputs for them are the same), views read back, DRC on five draws. Release 1.4 builds unchanged from the same scripts (run r24) |
+| 1.5 | 0774e4f | r26 | The wide outline for a second die at 1.0 GHz: release 1.4's sources and synthesis, a band of five macro columns along the north edge, pins on new edges, the `clk` trunk from the west pin to a root below the band. Signed off in full from an empty build folder (its stages before the ECO stage built at 3f5c579, whose inputs for them are the same), views read back, DRC on five draws. Release 1.4 builds unchanged from the same scripts (runs r24 and r27) |
 
 ## Release 1.5 targets and results
 
@@ -72,13 +72,16 @@ ECO stage's script and in documents, so every stage ran from the release
 commit's inputs. On the same build, `make release OUTLINE=wide` read the
 views back and gave SIGNOFF PASS with `--release`, and `make drc-seeds
 OUTLINE=wide` ran seeds 1 to 4, each with its own `--out` (all four pass, 0 violations beyond the stock classes). Later commits change
-only documents, run records, `runs/signoff.csv` and the power table's
-report target. Release 1.4 builds unchanged from the same scripts (run r24):
-at 64493c6 every stage database byte for byte run r22's and
-`signoff/mpr_1g1.toml` passing its record check without `--record`, and at
-the release code (f9d790d) the stages through the tree and the ECO stage
-again byte for byte r22's; a whole rebuild of release 1.4 at the release
-commit was not run.
+only documents, run records, `runs/signoff.csv`, the power table's report
+target and the structure check's unread-input allowance, which names
+`apb_pwdata` bits 8 to 31 one by one. Both releases were rebuilt from an
+empty build folder at 777379a, each on its release run's thread count,
+with that allowance:
+
+- Run r28, release 1.5 on 8 threads: SIGNOFF PASS with `signoff/mpr_wide.toml` (30 passed, structure 7 of 7, the record check 17 of 17, every figure that r26 recorded equal to its recorded digits), every own script passing; views read back and `--release` SIGNOFF PASS. Its layout fingerprint is `runs/release_1_5.fingerprint`.
+- Run r27, release 1.4 on 12 threads: every stage result byte for byte run r22's except the global-route database, from which detailed routing wrote r22's database again; SIGNOFF PASS with `signoff/mpr_1g1.toml` (30 passed, structure 7 of 7, record 17 of 17), every own script passing; views read back and `--release` SIGNOFF PASS. Its layout fingerprint is `runs/release_1_4.fingerprint`.
+
+The DRC draws of seeds 1 to 4 were not run again on r27 or r28.
 Figures that rest on the SRAM views are estimates.
 
 | Target | Specification | r26, release 1.5, wide, 1.0 GHz | r22, release 1.4, tall, 1.1 GHz | Status |
@@ -126,7 +129,7 @@ drc-seeds` ran seeds 1 to 4, each with its own `--out`: all four pass (0 violati
 commits add documents, run records, a report target and an own check
 that no stage reads (`make power-table`, and `own-power`, which passes on
 r22's report: 84.80 mW), the bench's new checks, and the two-outline
-scripts, from which run r24 rebuilt release 1.4 byte for byte. Figures that rest on the SRAM views
+scripts, from which runs r24 and r27 rebuilt release 1.4 (r27 at 777379a, every result byte for byte r22's but the global-route database). Figures that rest on the SRAM views
 are estimates, because those views are typical only. The r19 column is
 release 1.3.
 
@@ -175,13 +178,17 @@ table. The power tables of r19, r20 and r22 (`make power-table`) are in
 
 Closed: release 1.5, the wide outline, signed off in full as above, and
 release 1.4, with the power at 84.80 mW, which the same scripts rebuild
-unchanged (run r24). `signoff/pending` is empty. The runs of the wide
+unchanged (runs r24 and r27). The structure check's unread-input allowance
+names exactly `apb_pwdata` bits 8 to 31, and passes on both releases'
+final netlists (runs r27 and r28). `signoff/pending` is empty. The runs of the wide
 outline are recorded in `runs/`:
 
 - r23 (64493c6, 35e9d87): floorplan, placement and two clock trees. The builder's root in channel 2 gave groups at 498 to 523 ps; with both roots moved below the band, 399 to 423 ps.
 - r24 (64493c6): release 1.4 rebuilt from the two-outline scripts, byte for byte run r22.
 - r25 (to 4af9ac5): routes, ECO stage and a first sign-off. The ECO stage's buffer repair crashed twice in the global router, and once repaired, the patch router left one M3 corner-spacing fault, the one failure of that sign-off.
 - r26 (0774e4f): release 1.5.
+- r27 (777379a): release 1.4 rebuilt with the exact unread-input allowance; SIGNOFF PASS, `--release` PASS.
+- r28 (777379a): release 1.5 rebuilt with the exact unread-input allowance; SIGNOFF PASS, `--release` PASS.
 
 Two targets of release 1.4 are missed and listed, and the runs of the
 power recovery are recorded in `runs/`:
